@@ -365,7 +365,15 @@ cost nothing. A probe that ends a k or j range before the end of the list
 such a wrap costs three cycles beyond the candidate. The next event starts
 in the cycle after the last probe of the current one when it is complete
 and its weights are copied. With both windows open every triplet is a
-candidate and the candidate rate is one per cycle across events.
+candidate and the candidate rate is one per cycle across events, provided
+the next event has arrived in time. A bank set is freed when the walk of its
+event ends, so the beats of event k + 1 are taken in while event k is walked.
+No cycle is lost between events k and k + 1 when event k has at least four
+more candidates than event k + 1 has beats (header included) and event
+k + 1 follows event k on the stream without a gap. For example, 2 x 2 x 3
+events (12 candidates, 8 beats) can follow each other for ever, while a
+4 x 4 x 4 event (64 candidates) may be followed by any event of up to 60
+beats.
 
 A candidate waits in a one-entry buffer until the next candidate of its
 event is found, or its walk ends, and then enters the candidate register in
@@ -377,7 +385,9 @@ candidate n + 1 written as ``(i, j, k)``:
 * when candidate n is ``(i, j, k-1)``, the gap is one cycle;
 * when candidate n is ``(i, j-1, k1)``, both k ranges (for j-1 and j) start at
   the same k, and the range of j-1 holds at least three candidates, the gap
-  is one cycle if ``k1 = n2 - 1`` and four cycles otherwise.
+  is one cycle if ``k1 = n2 - 1``, two cycles if ``k1 = n2 - 2`` (the probe
+  past the edge is then also the last of the list, so nothing is discarded)
+  and four cycles otherwise.
 
 Control port
 ------------
@@ -584,7 +594,9 @@ Resets
 ------
 
 Both clocks run during reset. Each domain's reset is asserted at once and
-released by a two-stage synchronizer on its own clock.
+released by a two-stage synchronizer on its own clock. A reset must stay low
+for at least two cycles of ``fabric_clk`` (6.7 ns), so that the other domain
+sees it.
 
 Core reset alone (``core_rst_n`` low, ``fabric_rst_n`` high):
 
@@ -604,7 +616,9 @@ Core reset alone (``core_rst_n`` low, ``fabric_rst_n`` high):
 Fabric reset alone (``fabric_rst_n`` low, ``core_rst_n`` high):
 
 * ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the moment
-  ``fabric_rst_n`` falls, and the slave ignores the bus.
+  ``fabric_rst_n`` falls, and the slave ignores the bus. A transfer whose
+  data phase ends while the reset is low therefore ends OKAY without being
+  carried out. The master is expected to be in reset too.
 * The core keeps processing. An access that the core has started is completed
   in the core, and its answer is discarded.
 * A transfer in the first cycle after ``fabric_rst_n`` rises is accepted and

@@ -104,7 +104,9 @@ settings b in ``csr_block``.
 1. When the ingest accepts a header into bank set b, it requests a copy of
    weight set ``wset`` into shadow b.
 2. The copy sequencer starts once shadow b is free and reads the four words
-   of the set in four cycles. Shadow b is then ready.
+   of the set in four cycles. Shadow b is then ready. A new header for bank
+   set b clears the ready state at once, so that an event can never start on
+   the previous event's weights.
 3. The enumerator starts the event when bank set b is full and shadow b is
    ready. At that moment ``csr_block`` captures the settings registers into
    settings b.

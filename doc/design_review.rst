@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, the fix
+that the plan and this specification carry, and the bench run or flow report
+that covers it. Bench runs are named by their ``+test=`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Event A (weight set 3) followed at once by event B (set 7). The hidden
+       layer swapped all its weights when B's first candidate reached the
+       product stage, so A's last candidates took B's biases and shift. A
+       threshold sampled once at the event start was used by A's candidates
+       still in flight.
+     - high
+     - Each stage loads its own copy of every per-event value when the
+       event's flagged item enters its register (specification, "Event
+       contexts").
+     - ``boundary``: back-to-back events whose sets differ only in biases,
+       then only in shifts, with register writes while two events are in
+       flight, compared word by word.
+   * - R2
+     - Windows [0, 8]; station 0 holds 100 hits then 40 from 200 up. Only
+       (0,0,0) is a candidate, but the walk ends about 40 cycles later, long
+       after its word left. No slot was left for ``seed_tlast``.
+     - high
+     - A one-entry buffer holds each found triplet until the next one of its
+       event or the end of the walk, then passes it with its last bit.
+     - ``narrow``: trailing hits with partners but no triplets; exactly one
+       ``seed_tlast`` per header, on RTL and on the netlists.
+   * - R3
+     - One weight shadow freed late made back-to-back 2 x 2 x 2 events wait
+       for the copy, at about 667 permille.
+     - high
+     - Two shadows, one for each bank set, so the next copy overlaps the
+       current event.
+     - ``workload``: ``throughput_permille`` must be 1000.
+   * - R4
+     - The core reset fell between request and acknowledge. The fabric side
+       could not see it and ``ahb_hreadyout`` stayed low for the whole
+       reset.
+     - high
+     - The core reset state crosses to the fabric side. While it shows reset
+       the bridge drops its request and answers ERROR.
+     - ``core_reset``: core reset with the request waiting, and accesses in
+       each of the first four fabric cycles after it, with a watchdog on
+       ``ahb_hreadyout``.
+   * - R5
+     - The configuration registers were behind a clock gate enabled by the
+       write strobe, so the synchronous reset never acted and an all-ones
+       start came up enabled.
+     - high
+     - The reset is in the gate's enable.
+     - Register reset values read back in every run, in the netlist runs from
+       all ones, and the four-state Icarus run.
+   * - R6
+     - ``core_rst_n`` fell just after an edge with both hit handshake signals
+       high, and a beat was handed over inside reset.
+     - medium
+     - ``hit_tready`` and ``seed_tvalid`` are ANDed with the asynchronously
+       asserted synchronized reset.
+     - Handshake monitor in every run, with the reset asserted mid-cycle in
+       ``core_reset``.
+   * - R7
+     - A single feature register drove 64 partial-product gates per bit across
+       the array, costing about 90 ps at SS.
+     - medium
+     - One copy for each pair of neurons, kept by name and dont_touch.
+     - Floorplan check in CI counts the copies and reports the largest
+       feature fanout; SS timing of the hidden products at placement.
+   * - R8
+     - The loop from a hit SRAM's output through the compare to its address
+       had -45 to +60 ps of slack.
+     - medium
+     - The next address never depends on data read in the same cycle.
+     - Report of the worst path from a hit SRAM output to a hit SRAM address
+       or enable at placement.
+   * - R9
+     - A k range that ends on a window edge needs one more read to find the
+       edge.
+     - medium
+     - The cost is stated in the interface ("Throughput"). A registered
+       compare costs three cycles at a window edge and nothing at the end of
+       a list, rather than the single skip cycle that the plan hoped for,
+       because the compare cannot reach the address in the same cycle.
+     - ``narrow`` prints ``narrow_throughput_permille`` and checks the
+       stated gaps.
+   * - R10
+     - Choosing HIDDEN from the count at placement ignores the clock tree and
+       hold buffers.
+     - low
+     - HIDDEN is chosen against the count including those buffers.
+     - Runs table with cell counts at placement and after routing.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - One captured copy of the settings is overwritten when the next event
+       starts, before the late stages of the previous event load it. A seed
+       of quality 30 is dropped under the next event's threshold of 50.
+     - high
+     - The settings are captured per bank set and released only when the
+       last loading stage has taken them.
+     - ``boundary``: a late-found triplet with a threshold write before the
+       next event starts.
+   * - S2
+     - The core reset state reached running fabric logic through a reset
+       synchronizer whose asserting edge is not synchronized, so the
+       bridge's registers could split between the ERROR path and the normal
+       one.
+     - high
+     - ``core_rst_n`` passes through ``sync_2ff`` on ``fabric_clk`` before the
+       bridge uses it. After its reset the core waits for the request to be
+       low.
+     - ``core_reset``; the crossing check lists the synchronizer.
+   * - S3
+     - A transfer in the first cycle after ``fabric_rst_n`` rises met a
+       bridge still in reset and was answered OKAY and lost.
+     - high
+     - The address-phase capture has no reset, ``ahb_hreadyout`` is high only
+       while the raw reset is low, and a captured transfer waits until the
+       bridge can serve it.
+     - ``fabric_reset``: a NONSEQ write in the first cycle after the reset,
+       read back.
+   * - S4
+     - Disabling the slice mid-event left the fate of the stored events open,
+       and a reading in which ingest stops mid-event blocked every memory
+       load.
+     - medium
+     - Disable lets the current event complete, then holds ``hit_tready``
+       low. Stored events drain. ``STATUS.IDLE`` covers both bank sets, the
+       weight copy and the pipeline.
+     - ``disable``: disable mid-event, drain, memory loads allowed.
