@@ -34,9 +34,9 @@
     "files": ["tb/oviedo_dss_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=normal", "+test=boundary", "+test=limits", "+test=narrow", "+test=workload", "+test=core_reset", "+test=fabric_reset", "+test=ahb_rules", "+test=disable"]
   },
   "spec": "doc/specification.rst",
   "model": "model/oviedo_model.py",
