@@ -90,8 +90,12 @@ Units
      - Every SRAM, clock gate and synchronizer is instantiated through one
        of these
 
-HIDDEN is 8, within the accepted 6 to 10. The choice is recorded in the
-implementation notes.
+HIDDEN is 6, the low end of the accepted 6 to 10. The first synthesis with
+the planned 8 neurons gave 58,028 cells, and its placement 67,904 with taps
+and repair buffers, before any clock tree or hold buffer. Each neuron costs
+about 2,900 cells, so 6 neurons is the size nearest the planned 52,000 placed
+cells once the clock tree and hold repair are added. Throughput and latency do
+not depend on HIDDEN.
 
 Event contexts
 --------------
@@ -234,8 +238,8 @@ definition and needs no wide adder in front of the shifter.
 The feature output register R3 has one copy for each pair of neurons. Flat
 synthesis would merge the copies, since they share D, clock and enable, so
 each copy is kept by name and set dont_touch in the flow. Each of the 48
-feature bits then drives 12 partial-product gates of two neurons instead of
-48 across the array.
+feature bits then drives the partial-product gates of two neurons instead of
+those of the whole array.
 
 Weight store
 ~~~~~~~~~~~~

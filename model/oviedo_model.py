@@ -1,6 +1,6 @@
 """Bit-exact reference model of the OVIEDO-DSS seeder slice, as seen at its ports and registers."""
 
-HIDDEN = 8
+HIDDEN = 6
 LATENCY = 14
 STATION_DEPTH = 256
 
