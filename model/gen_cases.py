@@ -435,6 +435,15 @@ def run_limits():
     run.read(STATUS)
     run.check_counters()
 
+    # An empty event on the beat after an event's last, with the other bank set free
+    for wset in (1, 2):
+        event(wset, [[(500, 1)], [(502, 1)], [(504, 1)]], interleave=False)
+        event(3, [[], [], []])
+        run.send()
+        run.start()
+        run.wait_words()
+    run.check_counters()
+
     def alone(wset, stations, **settings):
         run.settings(**settings)
         event(wset, stations, interleave=False)
