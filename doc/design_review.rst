@@ -77,7 +77,9 @@ Plan review
      - A single feature register drove 64 partial-product gates per bit across
        the array, costing about 90 ps at SS.
      - medium
-     - One copy for each pair of neurons, kept by name and dont_touch.
+     - One copy for each pair of neurons, kept by name through synthesis and
+       counted in every placed database (no dont_touch, which would stop
+       repair and the clock tree).
      - Floorplan check in CI counts the copies and reports the largest
        feature fanout; SS timing of the hidden products at placement.
    * - R8

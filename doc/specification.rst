@@ -90,12 +90,46 @@ Units
      - Every SRAM, clock gate and synchronizer is instantiated through one
        of these
 
-HIDDEN is 6, the low end of the accepted 6 to 10. The first synthesis with
-the planned 8 neurons gave 58,028 cells, and its placement 67,904 with taps
-and repair buffers, before any clock tree or hold buffer. Each neuron costs
-about 2,900 cells, so 6 neurons is the size nearest the planned 52,000 placed
-cells once the clock tree and hold repair are added. Throughput and latency do
-not depend on HIDDEN.
+HIDDEN is 6, the low end of the accepted 6 to 10. Throughput and latency do
+not depend on it. The counts behind the choice are in the table below (placed
+cells include taps, and no clock tree or hold buffer yet).
+
+.. list-table::
+   :header-rows: 1
+
+   * - HIDDEN
+     - Synthesis script
+     - Synthesized cells
+     - Placed cells
+     - WNS at placement
+   * - 8
+     - stock
+     - 58,028
+     - 67,904
+     - -239 ps
+   * - 8
+     - delay-driven (``ABC_AREA``)
+     - 57,019
+     - 59,576
+     - -15.5 ps
+   * - 6
+     - stock
+     - 48,869
+     - 56,548
+     - -197 ps
+   * - 6
+     - delay-driven (``ABC_AREA``)
+     - 68,772
+     - 71,730
+     - +50.9 ps
+
+Each neuron costs about 2,900 cells with the stock script, so with it 6 is
+the size nearest the planned 52,000 placed cells. The stock script misses the
+period by about 200 ps at either size, and only the delay-driven script meets
+it. That script's count varies by more than two neurons' worth between runs,
+so the count alone does not separate 6 from 8. We keep 6, which meets timing
+with margin, and the placed count stands above the plan (see the runs
+table).
 
 Event contexts
 --------------
@@ -237,9 +271,12 @@ definition and needs no wide adder in front of the shifter.
 
 The feature output register R3 has one copy for each pair of neurons. Flat
 synthesis would merge the copies, since they share D, clock and enable, so
-each copy is kept by name and set dont_touch in the flow. Each of the 48
-feature bits then drives the partial-product gates of two neurons instead of
-those of the whole array.
+the synthesis hook marks their flip-flops keep. They carry no dont_touch in
+the back end, because the repair steps must be able to buffer their inputs
+and the clock tree builder stops on a dont_touch flip-flop. OpenROAD merges no
+registers, and the floorplan check in CI counts the copies in every placed
+database. Each of the 48 feature bits then drives the partial-product gates
+of two neurons instead of those of the whole array.
 
 Weight store
 ~~~~~~~~~~~~

@@ -2,7 +2,7 @@ include = "signoff/oviedo_dss.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/oviedo_dss/synth/1_synth.v"
+synth = "build/oviedo_dss/synth/1_2_yosys.v"
 odb = "build/oviedo_dss/final/final.odb"
 gds = "build/oviedo_dss/final/final.gds"
 
@@ -25,3 +25,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The project's own checks, each seen to fail on a planted fault
+[[fault]]
+name = "enable_without_reset"
+patch = "tests/faults/enable_without_reset.patch"
+command = "make fourstate"
+says = "FOURSTATE FAIL"

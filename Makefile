@@ -1,0 +1,124 @@
+# OVIEDO-DSS implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+DESIGN := oviedo_dss
+BUILD := build/$(DESIGN)
+SYNTH := $(BUILD)/synth
+FLOORPLAN := $(BUILD)/floorplan
+PLACE := $(BUILD)/place
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+# The platform sets its own list, so this one goes on ORFS's command line.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export FLOW_HOME THREADS DONT_USE_CELLS
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all synth floorplan place check check-broken early image fourstate ci cts route finish clean FORCE
+all: place
+
+# Content stamps
+# A stage reruns when the hashes of its inputs change, not their dates. The
+# stamp file is rewritten only when the hashes differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(SYNTH)/inputs.sha256: FORCE
+	$(call stamp,design.json flow/config.mk flow/scripts/synth_keep.tcl constraints/func.sdc $(RTL),$(DONT_USE_CELLS))
+
+$(SYNTH)/1_2_yosys.v: $(SYNTH)/inputs.sha256
+	rm -rf $(SYNTH)/1_* $(SYNTH)/clock_period.txt $(SYNTH)/objects $(SYNTH)/reports $(SYNTH)/logs
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(SYNTH) \
+	  RESULTS_DIR=$(CURDIR)/$(SYNTH) \
+	  LOG_DIR=$(CURDIR)/$(SYNTH)/logs \
+	  REPORTS_DIR=$(CURDIR)/$(SYNTH)/reports \
+	  OBJECTS_DIR=$(CURDIR)/$(SYNTH)/objects \
+	  NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $(CURDIR)/$@
+
+synth: $(SYNTH)/1_2_yosys.v
+
+# Floorplan, scan flip-flops and power grid
+$(FLOORPLAN)/inputs.sha256: $(SYNTH)/1_2_yosys.v FORCE
+	$(call stamp,$(SYNTH)/1_2_yosys.v flow/scripts/platform.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl)
+
+$(FLOORPLAN)/3_pdn.odb: $(FLOORPLAN)/inputs.sha256
+	rm -f $(FLOORPLAN)/*.odb
+	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOORPLAN)/1_floorplan.log
+	$(OPENROAD) flow/scripts/scan_swap.tcl 2>&1 | tee $(FLOORPLAN)/2_scan_swap.log
+	$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(FLOORPLAN)/3_pdn.log
+
+floorplan: $(FLOORPLAN)/3_pdn.odb
+
+# Placement and scan chains
+$(PLACE)/inputs.sha256: $(FLOORPLAN)/3_pdn.odb FORCE
+	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/scripts/platform.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl constraints/func.sdc,$(DONT_USE_CELLS))
+
+$(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha256
+	rm -rf $(PLACE)/$(DESIGN).* $(PLACE)/reports
+	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(PLACE)/place.log
+	@if grep -E "WARNING STA-[0-9]+\] .* not found" $(PLACE)/place.log; then \
+	  echo "A constraint matches nothing" >&2; mv $@ $@.unmatched; exit 1; \
+	fi
+
+place: $(PLACE)/$(DESIGN).odb
+
+# Checks
+check: $(PLACE)/$(DESIGN).odb
+	$(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(PLACE)/check_floorplan.log
+
+# The check must fail on a placed database whose window table has been moved
+# 6 um from the east edge and whose first hit bank has been turned by 90 degrees.
+check-broken: $(PLACE)/$(DESIGN).odb
+	mkdir -p $(BUILD)/broken
+	$(OPENROAD) tests/break_floorplan.tcl
+	if CHECK_ODB=$(BUILD)/broken/$(DESIGN).odb $(OPENROAD) tests/check_floorplan.tcl > $(BUILD)/broken/check.log 2>&1; then \
+	  echo "The check passed a broken floorplan" >&2; exit 1; \
+	fi
+	grep FAIL $(BUILD)/broken/check.log
+
+early: $(PLACE)/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).odb
+
+image: $(PLACE)/$(DESIGN).odb
+	klayout -b -r flow/scripts/image.py
+
+# Four-state reset check (Icarus)
+FOURSTATE := $(BUILD)/fourstate
+fourstate:
+	mkdir -p $(FOURSTATE)
+	iverilog -g2012 -o $(FOURSTATE)/fourstate.vvp -s fourstate_tb $(RTL) \
+	  tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv \
+	  tb/models/ICGx1_ASAP7_75t_L.v tests/fourstate_tb.sv 2>&1 | grep -v "sorry: constant selects" || true
+	vvp -n $(FOURSTATE)/fourstate.vvp | tee $(FOURSTATE)/fourstate.log
+	grep -q "^FOURSTATE PASS" $(FOURSTATE)/fourstate.log
+
+# Landing check
+ci:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) fourstate
+	$(MAKE) check
+	$(MAKE) check-broken
+	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).odb
+
+# Later stages
+-include flow/backend.mk
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
