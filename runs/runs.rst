@@ -1,0 +1,108 @@
+Runs
+====
+
+Every run that decided something, newest last. Placed cells include the tap
+cells. Timing is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and 25 ps
+of setup uncertainty, on ideal clocks until the clock tree exists. Hold is
+judged only from the clock tree stage on, since only the SS libraries are
+loaded before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - HIDDEN
+     - Synthesis script
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Synth cells
+     - Placed cells
+     - Area (um2)
+   * - P1
+     - 609bd55
+     - 8
+     - stock
+     - placement
+     - -177
+     - -26.9
+     -
+     -
+     -
+     - 57,612
+     - 66,649
+     -
+   * - P2
+     - 609bd55 with the Icarus fixes
+     - 8
+     - stock
+     - placement
+     - -239
+     - -29.5
+     -
+     -
+     -
+     - 58,028
+     - 67,904
+     - 12,847
+   * - P4
+     - f4ecb56
+     - 8
+     - delay-driven
+     - placement
+     - -15.5
+     - -0.03
+     -
+     -
+     -
+     - 57,019
+     - 59,576
+     -
+   * - P5
+     - f4ecb56
+     - 8
+     - stock
+     - synthesis
+     - -211 (at placement, scratch copy)
+     - -34.3
+     -
+     -
+     -
+     - 55,993
+     -
+     -
+   * - P6
+     - 9b1ac16
+     - 6
+     - delay-driven
+     - placement, global route in a scratch session
+     - +50.9 (+5.7 after global route)
+     - 0
+     -
+     - 0
+     -
+     - 68,772
+     - 71,730
+     - 12,834
+   * - P7
+     - 9b1ac16
+     - 6
+     - stock
+     - placement, scratch copy
+     - -197
+     - -24.4
+     -
+     -
+     -
+     - 48,869
+     - 56,548
+     -
+
+Records
+-------
+
+* ``placement.rst``: runs P1 to P7, from the first placement to timing met.
