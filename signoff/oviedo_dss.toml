@@ -32,3 +32,50 @@ name = "enable_without_reset"
 patch = "tests/faults/enable_without_reset.patch"
 command = "make fourstate"
 says = "FOURSTATE FAIL"
+
+# Inputs that the interface accepts and ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "HBURST and HPROT carry nothing this slave uses, and HTRANS[0] only tells IDLE from BUSY, which get the same answer"
+
+# Scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops and stitches the chains after synthesis; scan_en is low in functional operation"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.rst_out"]
+reason = "the core reset is asserted at once and released through the core domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.meta", "u_fabric_reset.rst_out"]
+reason = "the fabric reset is asserted at once and released through the fabric domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_ahb_bridge.u_core_up_sync.meta"]
+reason = "the bridge sees the core reset state as a level through a two-flop synchronizer on fabric_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.request", "u_ahb_bridge.core_ack"]
+reason = "request and acknowledge of the four-phase handshake, each a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.hold_addr", "u_ahb_bridge.creq_write", "u_ahb_bridge.creq_wdata"]
+reason = "address, direction and write data are held while the request is high, and the core side takes them only after it has seen the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.core_rdata", "u_ahb_bridge.core_error"]
+reason = "read data and error bit are held while the acknowledge is high, and the fabric side takes them only after it has seen the synchronized acknowledge"
