@@ -21,7 +21,7 @@ export FLOW_HOME THREADS DONT_USE_CELLS
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all synth floorplan place check check-broken early image fourstate ci cts route finish clean FORCE
+.PHONY: all synth floorplan place check check-broken early image fourstate scanshift scanshift-broken ci cts route finish clean FORCE
 all: place
 
 # Content stamps
@@ -107,12 +107,54 @@ fourstate:
 	vvp -n $(FOURSTATE)/fourstate.vvp | tee $(FOURSTATE)/fourstate.log
 	grep -q "^FOURSTATE PASS" $(FOURSTATE)/fourstate.log
 
+# Scan shift through every chain (Verilator)
+# The cell models are written from the PDK's Liberty at run time. Only the
+# clock gate and the SRAMs have models in tb/models.
+NETLIST ?= $(PLACE)/$(DESIGN).v
+CHAIN_LIST ?= $(PLACE)/scan_chains.txt
+SCANSHIFT ?= $(BUILD)/scanshift
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY := $(foreach vt,LVT SLVT,$(addprefix $(LIBERTY_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+SIM_MODELS := tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv \
+  tb/models/ICGx1_ASAP7_75t_L.v
+
+scanshift:
+	rm -rf $(SCANSHIFT)/obj $(SCANSHIFT)/scanshift.log
+	mkdir -p $(SCANSHIFT)
+	tclsh tests/scan_chains.tcl $(NETLIST) $(CHAIN_LIST) $(SCANSHIFT)
+	yosys -q -l $(SCANSHIFT)/cells.log \
+	  -p "read_liberty -ignore_miss_func $(CELL_LIBERTY); select $$(tr '\n' ' ' < $(SCANSHIFT)/cells.txt); write_verilog -noattr -selected $(SCANSHIFT)/cells.v"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -j 4 \
+	  --top-module scan_shift_tb --Mdir $(SCANSHIFT)/obj -o scan_shift \
+	  $(SCANSHIFT)/cells.v $(SCANSHIFT)/physical_cells.v $(SIM_MODELS) $(NETLIST) tests/scan_shift_tb.sv \
+	  > $(SCANSHIFT)/verilator.log 2>&1 || { tail -20 $(SCANSHIFT)/verilator.log >&2; exit 1; }
+	$(SCANSHIFT)/obj/scan_shift +chains=$(SCANSHIFT)/chains.txt | tee $(SCANSHIFT)/scanshift.log
+	grep -q "^SCANSHIFT PASS" $(SCANSHIFT)/scanshift.log
+
+# The check must fail on a copy of the netlist in which chain 5 bypasses one
+# flip-flop, and on that chain alone.
+BROKEN_CHAIN := 5
+scanshift-broken:
+	mkdir -p $(SCANSHIFT)/broken
+	tclsh tests/break_scan.tcl $(NETLIST) $(CHAIN_LIST) $(BROKEN_CHAIN) $(SCANSHIFT)/broken/$(DESIGN).v
+	if $(MAKE) --no-print-directory scanshift NETLIST=$(SCANSHIFT)/broken/$(DESIGN).v \
+	  SCANSHIFT=$(SCANSHIFT)/broken > $(SCANSHIFT)/broken/make.log 2>&1; then \
+	  echo "The check passed a broken netlist" >&2; exit 1; \
+	fi
+	grep FAIL $(SCANSHIFT)/broken/scanshift.log
+	test "$$(grep -c "FAIL" $(SCANSHIFT)/broken/scanshift.log)" -eq 2
+	grep -Eq "^chain +$(BROKEN_CHAIN) .*FAIL" $(SCANSHIFT)/broken/scanshift.log
+
 # Landing check
 ci:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) fourstate
 	$(MAKE) check
 	$(MAKE) check-broken
+	$(MAKE) scanshift
+	$(MAKE) scanshift-broken
 	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).odb
 
 # Later stages

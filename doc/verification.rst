@@ -106,7 +106,18 @@ Own checks
      - ``make check``
      - ``make check-broken``: the window table moved 6 um from the east edge
        and a hit bank turned by 90 degrees
+   * - Scan shift through every chain of a netlist (``NETLIST=``, the placed
+       one by default), with the chain's length and inversion parity
+     - ``make scanshift``
+     - ``make scanshift-broken``: chain 5 bypasses one flip-flop
 
-Not covered yet: a scan shift simulation through every chain, the bench on
-the synthesized and routed netlists, and the constant latency on the routed
-netlist. These need the clock tree and routing stages.
+The scan shift simulation builds its cell models from the kit's Liberty files
+at run time with Yosys, holds both resets low for four shift cycles (the reset
+synchronizers are on no chain) and then shifts a pseudo-random pattern through
+every chain at 100 MHz. On the placed netlist of run P6 chains 0 to 13 have
+359 flip-flops and invert, chain 14 has 360, and chain 15 (``fabric_clk``)
+has 106. Capture is not simulated.
+
+Not covered yet: the bench on the synthesized and routed netlists, and the
+constant latency on the routed netlist. These come with the full sign-off
+run.
