@@ -147,6 +147,20 @@ scanshift-broken:
 	test "$$(grep -c "FAIL" $(SCANSHIFT)/broken/scanshift.log)" -eq 2
 	grep -Eq "^chain +$(BROKEN_CHAIN) .*FAIL" $(SCANSHIFT)/broken/scanshift.log
 
+# Reserved M7 bands and supply pins on a routed layout
+ROUTED_DEF ?= $(BUILD)/final/$(DESIGN).def
+check-routing:
+	python3 tests/check_routing.py $(ROUTED_DEF)
+
+# The check must fail on a copy with a supply stripe on M7 inside a band.
+check-routing-broken:
+	mkdir -p $(BUILD)/broken
+	python3 tests/break_routing.py $(ROUTED_DEF) $(BUILD)/broken/routed.def
+	if python3 tests/check_routing.py $(BUILD)/broken/routed.def > $(BUILD)/broken/routing.log; then \
+	  echo "The check passed a stripe in a reserved band" >&2; exit 1; \
+	fi
+	grep FAIL $(BUILD)/broken/routing.log
+
 # Landing check
 ci:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
