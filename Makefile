@@ -21,7 +21,7 @@ export FLOW_HOME THREADS DONT_USE_CELLS
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all synth floorplan place check check-broken early image fourstate scanshift scanshift-broken ci cts route finish clean FORCE
+.PHONY: all synth floorplan place check check-broken check-routing check-routing-broken early image fourstate scanshift scanshift-broken ci cts route finish clean FORCE
 all: place
 
 # Content stamps
