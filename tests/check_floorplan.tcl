@@ -40,9 +40,12 @@ result [expr {abs($starting - 52.0) <= 1.0}] [format "starting utilization %.1f%
 set aspect [expr {$core_width / $core_height}]
 result [expr {abs($aspect - 1.5) <= 0.05}] [format "core %.2f x %.2f um, aspect %.3f (1.5 +- 0.05)" $core_width $core_height $aspect]
 
+# Fill cells are left out of both figures, so that the check also reads a
+# routed and filled database.
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed [expr {100.0 * $placed_area / ($core_width * $core_height)}]
@@ -51,6 +54,7 @@ result [expr {$placed <= 70.0}] [format "placed utilization %.1f%% (at most 70)"
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set master [[$inst getMaster] getName]
   if {[regexp {_ASAP7_75t_(S?L)$} $master -> flavour] && ![string match TAPCELL* $master]} {
     incr cells
