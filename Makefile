@@ -21,7 +21,7 @@ export FLOW_HOME THREADS DONT_USE_CELLS
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all synth floorplan place check check-broken check-routing check-routing-broken early image fourstate scanshift scanshift-broken ci cts route finish clean FORCE
+.PHONY: all synth floorplan place check check-broken check-routing check-routing-broken early image fourstate scanshift scanshift-broken ci cts route finish views signoff clean FORCE
 all: place
 
 # Content stamps
@@ -148,7 +148,7 @@ scanshift-broken:
 	grep -Eq "^chain +$(BROKEN_CHAIN) .*FAIL" $(SCANSHIFT)/broken/scanshift.log
 
 # Reserved M7 bands and supply pins on a routed layout
-ROUTED_DEF ?= $(BUILD)/final/$(DESIGN).def
+ROUTED_DEF ?= $(BUILD)/final/final.def
 check-routing:
 	python3 tests/check_routing.py $(ROUTED_DEF)
 

@@ -459,6 +459,17 @@ starting utilization of 52% gives a core of about 20,000 um2, or 175 by
 117 um at 1.5:1. The outline is fixed at RTL freeze from the synthesized
 area.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit cfc06c8, after the first full pass (run F1)
+called for no RTL change. Synthesis gives 12,275 um2 of cells and macros
+(the SRAMs at their Liberty area), so the 52% starting utilization at 1.5:1
+gives a core of 189.054 by 125.82 um (23,787 um2, aspect 1.503, starting
+utilization 51.6%) inside a die of 191.754 by 128.52 um (24,644 um2), with a
+1.35 um margin on every side. From here on an RTL change needs a reason from
+a report, a review or a failing test.
+
 .. list-table:: Ports by edge
    :header-rows: 1
 

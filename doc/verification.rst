@@ -54,8 +54,7 @@ Bench runs
    * - ``disable``
      - Enable cleared mid-event, drain, idle, memory load, restart (S4)
 
-Results on commit 9b1ac16, from ``signoff run --only
-lock,design,bench,coverage,mutants``: every run passes,
+Results on commit 9b1ac16 and in the full sign-off of run F1: every run passes,
 ``throughput_permille`` is 1000, ``latency_cycles`` 14 and
 ``narrow_throughput_permille`` 119. Coverage passes the 90% bar on lines and
 branches.
@@ -118,6 +117,9 @@ every chain at 100 MHz. On the placed netlist of run P6 chains 0 to 13 have
 359 flip-flops and invert, chain 14 has 360, and chain 15 (``fabric_clk``)
 has 106. Capture is not simulated.
 
-Not covered yet: the bench on the synthesized and routed netlists, and the
-constant latency on the routed netlist. These come with the full sign-off
-run.
+In the full sign-off of run F1 every bench run also passed on the
+synthesized and on the routed netlist (``gatesim``), from three random starts
+and from all ones, so the latency of 14 cycles was checked on every word of
+the routed netlist as well. The scan shift also passed on the routed netlist.
+Not covered: scan capture, and timing-annotated netlist simulation, which
+the sign-off flow does not use.

@@ -38,3 +38,27 @@ $(FINAL)/final.gds: $(FINAL)/inputs.sha256
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FINAL)/finish.log
 
 finish: $(FINAL)/final.gds
+
+# Hand-off views: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, SDC
+VIEWS := $(BUILD)/views
+views: $(FINAL)/final.gds
+	mkdir -p $(VIEWS)
+	for corner in SS FF TT; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	ls $(VIEWS)/oviedo_dss.lef $(VIEWS)/oviedo_dss_SS.lib $(VIEWS)/oviedo_dss_TT.lib $(VIEWS)/oviedo_dss_FF.lib \
+	  $(VIEWS)/oviedo_dss.v $(VIEWS)/oviedo_dss.spef $(VIEWS)/oviedo_dss.gds
+
+# Full sign-off from a clean checkout: the command, then the project's own
+# checks on the final database and netlist. Every step runs, and the target
+# fails if any of them failed.
+signoff: views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) scanshift NETLIST=$(FINAL)/$(DESIGN).v SCANSHIFT=$(BUILD)/scanshift_final || status=1; \
+	CHECK_ODB=$(FINAL)/final.odb $(OPENROAD) tests/check_floorplan.tcl > $(FINAL)/check_floorplan.log 2>&1 || status=1; \
+	tail -1 $(FINAL)/check_floorplan.log; \
+	$(MAKE) check-routing ROUTED_DEF=$(FINAL)/final.def || status=1; \
+	$(MAKE) check-routing-broken ROUTED_DEF=$(FINAL)/final.def || status=1; \
+	exit $$status

@@ -101,8 +101,22 @@ loaded before it.
      - 48,869
      - 56,548
      -
+   * - F1
+     - 56ff281 (RTL of 9b1ac16)
+     - 6
+     - delay-driven
+     - GDS, full sign-off
+     - +2.4 (signoff); -35.9 in the flow, all from ``scan_en``
+     - 0 (signoff)
+     - -3.2 at SS, +0.6 at FF
+     - 0
+     - 0
+     - 68,764
+     - 74,588 without taps
+     - 9,011 of cells, 24,644 die
 
 Records
 -------
 
 * ``placement.rst``: runs P1 to P7, from the first placement to timing met.
+* ``first_pass.rst``: run F1, the first pass to GDS and its full sign-off.

@@ -1,9 +1,10 @@
-# Layout picture of the placed design
+# Layout picture of a placed or routed design
 import os
 import pya
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
-place = "build/oviedo_dss/place"
+layout_def = os.environ.get("LAYOUT_DEF", "build/oviedo_dss/place/oviedo_dss.def")
+image = os.environ.get("LAYOUT_IMAGE", "build/oviedo_dss/place/oviedo_dss.png")
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.produce_labels = False
@@ -22,13 +23,15 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
-view.load_layout(place + "/oviedo_dss.def", options, True)
+view.load_layout(layout_def, options, True)
 view.clear_layers()
 
 # Cell outlines, SRAM bodies, reserved M7 bands, the top mesh and the pins
 styles = [
     ("OUTLINE", "#7090b0", 1),
     ("M4.OBS", "#30a030", 0),
+    ("M6", "#b0b0e0", 1),
+    ("M7", "#4040c0", 0),
     ("M7.BLK", "#e08020", 5),
     ("M8", "#c0c0c0", 1),
     ("M9", "#a0a0a0", 1),
@@ -48,4 +51,4 @@ for name, colour, dither in styles:
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(place + "/oviedo_dss.png", 900, 600)
+view.save_image(image, 900, 600)

@@ -21,6 +21,38 @@ global_placement -timing_driven -routability_driven -density 0.60
 # Scan chains
 source flow/scripts/scan_stitch.tcl
 
+# Scan port buffers
+# The chains exist only now, so buffer_ports could not reach the scan ports.
+# Unbuffered, scan_in[9] drove its first flip-flop directly and missed hold
+# by 3 ps at sign-off. Each port gets a new net and a BUFx2 next to it, so
+# that the functional loads of a chain's last flip-flop see no extra stage.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction chain]} continue
+  set chain_net [$bterm getNet]
+  if {[$chain_net getName] eq [$bterm getName]} {
+    $chain_net rename "scan_${direction}_chain_$chain"
+  }
+  # The port's net keeps the port's name, because the netlist writer
+  # connects an input port only to a net of its own name.
+  set port_net [odb::dbNet_create $block [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_${direction}_buffer_$chain"]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {$direction eq "in"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $chain_net
+  } else {
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 5 * $dbu / 2}]
+  $buffer setPlacementStatus PLACED
+}
+
 # Tie cells next to their loads
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L

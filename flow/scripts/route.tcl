@@ -33,7 +33,9 @@ report_corners
 sta::redirect_file_end
 
 global_route -start_incremental
-repair_design
+# A slew margin here, because extraction put 27 pins on placement's
+# high-fanout nets up to 6 ps over the 320 ps limit that this estimate passed.
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
