@@ -105,6 +105,15 @@ The scan ports had no buffer because ``buffer_ports`` ran before the chains
 were stitched, and the unbuffered ``scan_in[9]`` is the hold miss. The
 placement stage now buffers the ports after stitching. The slew misses appear
 only once the wires are extracted, so the repair at global route now keeps a
-25% slew margin. Run F2 repeats the pass with both changes.
+25% slew margin. Run F3 repeated the pass with both changes (F2 was stopped at placement,
+where buffering every port after stitching sent ``scan_en`` through a chain
+of slew buffers and read -948 ps). In F3 the scan ports are buffered, so
+``port_buffers`` passes, and the scan shift passes on its placed and routed
+netlists. Hold got worse, -11.0 ps at SS from ``scan_in[10]`` through its new
+buffer into ``u_output.weights[28]/SI``, and 31 pins still exceed the slew
+limit by up to 7 ps, now led by the SE pins on ``scan_en``. Only slack,
+electrical, clocks and routing were run on F3; the other checks stand as in
+F1. Next: hold repair of the scan-in paths with the shift-mode port delays,
+and a slew repair after routing, as a scripted ECO stage.
 
 .. image:: f1_routed.png

@@ -114,6 +114,19 @@ loaded before it.
      - 68,764
      - 74,588 without taps
      - 9,011 of cells, 24,644 die
+   * - F3
+     - 26a2835
+     - 6
+     - delay-driven
+     - GDS; slack, electrical, clocks and routing of sign-off
+     - signoff setup met; -40.1 in the flow, from ``scan_en``
+     - 0 (signoff)
+     - -11.0 at SS, -2.9 at FF
+     - 0
+     - 0
+     - 68,764
+     -
+     -
 
 Records
 -------

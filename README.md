@@ -91,8 +91,10 @@ cache folder.
 
 ## Open items
 
-Open items stand in `signoff/pending` with their figures: one hold endpoint
-3.2 ps short, 27 slew pins up to 6 ps over, and 12 unbuffered scan ports, all
-from run F1. The placed cell count is above the plan, and three mutants
+Open items stand in `signoff/pending` with their figures, from run F3 (the
+flow at the current commit): hold on the scan-in paths up to 11 ps short at
+SS, and 31 slew pins up to 7 ps over. Run F3 fixed F1's unbuffered scan ports
+and was checked for slack, electrical, clocks and routing only; the other
+figures above are F1's. The placed cell count is above the plan, and three mutants
 survive, each explained in the verification notes. The SRAM timing views are
 typical only, so figures on paths through the macros are estimates.
