@@ -90,46 +90,39 @@ Units
      - Every SRAM, clock gate and synchronizer is instantiated through one
        of these
 
-HIDDEN is 6, the low end of the accepted 6 to 10. Throughput and latency do
-not depend on it. The counts behind the choice are in the table below (placed
-cells include taps, and no clock tree or hold buffer yet).
+HIDDEN is 8, the planned size within the accepted 6 to 10. Throughput and
+latency do not depend on it. Both sizes were counted with the committed
+synthesis flow (ABC's delay-driven script), and the size record in the run
+records gives the breakdown by cell class and by unit. Placed cells below are
+without taps and before the clock tree and hold repair.
 
 .. list-table::
    :header-rows: 1
 
    * - HIDDEN
-     - Synthesis script
      - Synthesized cells
      - Placed cells
-     - WNS at placement
+     - Cell area placed
+     - WNS at placement (SS)
+   * - 6
+     - 68,764
+     - 68,546
+     - 8,388 um2
+     - +39.0 ps
    * - 8
-     - stock
-     - 58,028
-     - 67,904
-     - -239 ps
-   * - 8
-     - delay-driven (``ABC_AREA``)
-     - 57,019
-     - 59,576
+     - 57,011
+     - 56,423
+     - 7,636 um2
      - -15.5 ps
-   * - 6
-     - stock
-     - 48,869
-     - 56,548
-     - -197 ps
-   * - 6
-     - delay-driven (``ABC_AREA``)
-     - 68,772
-     - 71,730
-     - +50.9 ps
 
-Each neuron costs about 2,900 cells with the stock script, so with it 6 is
-the size nearest the planned 52,000 placed cells. The stock script misses the
-period by about 200 ps at either size, and only the delay-driven script meets
-it. That script's count varies by more than two neurons' worth between runs,
-so the count alone does not separate 6 from 8. We keep 6, which meets timing
-with margin, and the placed count stands above the plan (see the runs
-table).
+The smaller count at 8 neurons is not a difference between runs. ABC is given
+no delay target by the flow, so it maps every output to its own fastest depth.
+With 8 neurons the deepest logic is longer, so the rest of the network gets
+more room and maps to fewer, larger cells (XOR and majority gates), while with
+6 neurons the same logic is built from AOI, OAI and NAND trees. At 8 neurons
+the count lies nearest the planned 52,000 placed cells, and the placed WNS is
+within 5% of the period, so we build the planned size. The clock tree and
+hold repair add about 6,000 cells on top.
 
 Event contexts
 --------------
@@ -454,21 +447,24 @@ Sizes
      - 16.72 x 42.0
      - 702
 
-The macros take 4,365 um2. With the planned 6,000 um2 of standard cells, the
-starting utilization of 52% gives a core of about 20,000 um2, or 175 by
-117 um at 1.5:1. The outline is fixed at RTL freeze from the synthesized
+The macros take 4,365 um2. The standard cells take about 7,200 um2 as
+synthesized (7,600 um2 placed, with the larger scan flip-flops), so the
+starting utilization of 52% gives a core of about 22,300 um2, or 183 by
+122 um at 1.5:1. The outline is fixed at RTL freeze from the synthesized
 area.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit cfc06c8, after the first full pass (run F1)
-called for no RTL change. Synthesis gives 12,275 um2 of cells and macros
-(the SRAMs at their Liberty area), so the 52% starting utilization at 1.5:1
-gives a core of 189.054 by 125.82 um (23,787 um2, aspect 1.503, starting
-utilization 51.6%) inside a die of 191.754 by 128.52 um (24,644 um2), with a
-1.35 um margin on every side. From here on an RTL change needs a reason from
-a report, a review or a failing test.
+The RTL was first frozen at commit cfc06c8 with HIDDEN = 6, a core of
+189.054 by 125.82 um and a die of 191.754 by 128.52 um (24,644 um2). The size
+record then showed that the planned HIDDEN = 8 lies nearer the planned cell
+count, and HIDDEN is now 8, the only RTL change since. Synthesis gives
+11,494 um2 of cells and macros (the SRAMs at their Liberty area), so the 52%
+starting utilization at 1.5:1 gives a core of 183.06 by 121.77 um
+(22,291 um2, aspect 1.503, starting utilization 51.6%) inside a die of 185.76
+by 124.47 um (23,122 um2), with a 1.35 um margin on every side. From here on
+an RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table:: Ports by edge
    :header-rows: 1

@@ -1,6 +1,6 @@
 """Bit-exact reference model of the OVIEDO-DSS seeder slice, as seen at its ports and registers."""
 
-HIDDEN = 6
+HIDDEN = 8
 LATENCY = 14
 STATION_DEPTH = 256
 
