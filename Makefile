@@ -21,7 +21,7 @@ export FLOW_HOME THREADS DONT_USE_CELLS
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all synth floorplan place check check-broken check-routing check-routing-broken early image fourstate scanshift scanshift-broken ci cts route finish views signoff clean FORCE
+.PHONY: all synth floorplan place check check-broken check-routing check-routing-broken early image fourstate scanshift scanshift-broken ci cts route eco finish views signoff clean FORCE
 all: place
 
 # Content stamps
@@ -66,7 +66,7 @@ floorplan: $(FLOORPLAN)/3_pdn.odb
 
 # Placement and scan chains
 $(PLACE)/inputs.sha256: $(FLOORPLAN)/3_pdn.odb FORCE
-	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/scripts/platform.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl constraints/func.sdc,$(DONT_USE_CELLS))
+	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/scripts/platform.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl constraints/func.sdc,$(DONT_USE_CELLS))
 
 $(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha256
 	rm -rf $(PLACE)/$(DESIGN).* $(PLACE)/reports
@@ -82,7 +82,8 @@ check: $(PLACE)/$(DESIGN).odb
 	$(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(PLACE)/check_floorplan.log
 
 # The check must fail on a placed database whose window table has been moved
-# 6 um from the east edge and whose first hit bank has been turned by 90 degrees.
+# 6 um from the east edge, whose first hit bank has been turned by 90 degrees
+# and whose weight memory lies half a track off the M4 grid.
 check-broken: $(PLACE)/$(DESIGN).odb
 	mkdir -p $(BUILD)/broken
 	$(OPENROAD) tests/break_floorplan.tcl
@@ -171,8 +172,10 @@ ci:
 	$(MAKE) scanshift-broken
 	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).odb
 
-# Later stages
+# Later stages, hand-off views and records
 -include flow/backend.mk
+-include flow/views.mk
+-include flow/records.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -16,11 +16,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan enable
-# Held low in functional operation. The flow sets ::scan_enable_free so that it
-# times and repairs the shift paths in the same session.
-if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Held low in functional operation. Shift timing, scan_en included, is the
+# shift mode's.
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set clock_ports [get_ports {core_clk fabric_clk}]
@@ -69,8 +67,8 @@ set_output_delay {*}$fabric_io -min 0 $ahb_outputs
 
 # Scan ports
 # Chain 15 holds the fabric_clk flip-flops and chains 0 to 14 the core_clk
-# ones. scan_en is timed on core_clk alone, and reaches the fabric chain as a
-# crossing.
+# ones. A chain's last flip-flop also drives functional logic, so its output
+# port is timed in this mode too.
 set core_scan [expr {0.4 * $core_period}]
 set fabric_scan [expr {0.4 * $fabric_period}]
 set core_scan_inputs {}
@@ -90,8 +88,6 @@ set_input_delay {*}$fabric_io -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric_io -max $fabric_scan [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric_io -min 0 [get_ports {scan_out[15]}]
 
-set_input_delay {*}$core_io -max $core_scan [get_ports scan_en]
-set_input_delay {*}$core_io -min 0 [get_ports scan_en]
 
 # Crossings between core_clk and fabric_clk
 # The AHB request and its answer cross as a four-phase handshake through

@@ -14,10 +14,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable
-# Held high for the whole shift. It also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set clock_ports [get_ports {core_clk fabric_clk}]
 set data_inputs [all_inputs -no_clocks]
@@ -52,7 +48,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
 
 # Core ports, core_clk
 set core_io [at_mean_arrival core_clk]
-set core_inputs [concat [get_ports {hit_tvalid hit_tdata[*] hit_tlast scan_en}] $core_scan_inputs]
+set core_inputs [concat [get_ports {hit_tvalid hit_tdata[*] hit_tlast}] $core_scan_inputs]
 set core_outputs [concat [get_ports {hit_tready seed_tvalid seed_tdata[*] seed_tlast}] $core_scan_outputs]
 
 set_input_delay {*}$core_io -max $port_budget $core_inputs
@@ -70,11 +66,22 @@ set_input_delay {*}$fabric_io -min 0 $fabric_inputs
 set_output_delay {*}$fabric_io -max $port_budget $fabric_outputs
 set_output_delay {*}$fabric_io -min 0 $fabric_outputs
 
+# Scan enable
+# The tester changes scan_en between shift and capture on its shift clock, and
+# it must settle at every SE pin and clock gate in both domains within one
+# shift cycle. It is timed against each clock, under the same port budget.
+set_input_delay {*}$core_io -max $port_budget [get_ports scan_en]
+set_input_delay {*}$core_io -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_io -max $port_budget [get_ports scan_en] -add_delay
+set_input_delay {*}$fabric_io -min 0 [get_ports scan_en] -add_delay
+
 # Crossings between core_clk and fabric_clk
-# No chain mixes the two domains, so the only paths between them are the
-# functional crossings, which keep their functional bound of one core cycle.
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+# No chain mixes the two domains, so the only register paths between them are
+# the functional crossings, which keep their functional bound of one core
+# cycle. The bound starts at the registers, because scan_en also reaches the
+# other domain and is timed there as an input of that domain.
+set_max_delay 833.3 -ignore_clock_latency -from [all_registers -clock fabric_clk] -to [get_clocks core_clk]
+set_max_delay 833.3 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks fabric_clk]
 
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -2,20 +2,25 @@
 
 CTS := $(BUILD)/cts
 ROUTE := $(BUILD)/route
+ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
-STAGE_SCRIPTS := flow/scripts/corners.tcl flow/scripts/reports.tcl constraints/func.sdc
+STAGE_SCRIPTS := flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/stage_report.tcl constraints/func.sdc constraints/shift.sdc
 
 # The detailed router's result depends on its thread count, so these stages
 # always run on 8 threads, whatever THREADS the rest of the flow is given.
-$(CTS)/$(DESIGN).odb $(ROUTE)/$(DESIGN).odb $(FINAL)/final.gds: override THREADS := 8
+$(CTS)/$(DESIGN).odb $(ROUTE)/$(DESIGN).odb $(ECO)/$(DESIGN).odb $(FINAL)/final.gds: override THREADS := 8
 
-# Clock trees and repair at both corners
+# Clock trees, then repair of the functional and the shift mode in turn, and
+# the functional mode timed again
 $(CTS)/inputs.sha256: $(PLACE)/$(DESIGN).odb FORCE
-	$(call stamp,$(PLACE)/$(DESIGN).odb flow/scripts/cts.tcl $(STAGE_SCRIPTS),$(DONT_USE_CELLS))
+	$(call stamp,$(PLACE)/$(DESIGN).odb flow/scripts/cts.tcl flow/scripts/cts_shift.tcl $(STAGE_SCRIPTS),$(DONT_USE_CELLS))
 
 $(CTS)/$(DESIGN).odb: $(CTS)/inputs.sha256
-	rm -rf $(CTS)/$(DESIGN).odb $(CTS)/reports
+	rm -rf $(CTS)/*.odb $(CTS)/reports
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(CTS)/cts.log
+	$(OPENROAD) flow/scripts/cts_shift.tcl 2>&1 | tee $(CTS)/cts_shift.log
+	STAGE_ODB=$@ STAGE_REPORTS=$(CTS)/reports/final FLOW_MODE=func \
+	  $(OPENROAD) flow/scripts/stage_report.tcl > $(CTS)/report_func.log 2>&1
 
 cts: $(CTS)/$(DESIGN).odb
 
@@ -26,28 +31,35 @@ $(ROUTE)/inputs.sha256: $(CTS)/$(DESIGN).odb FORCE
 $(ROUTE)/$(DESIGN).odb: $(ROUTE)/inputs.sha256
 	rm -rf $(ROUTE)/*.odb $(ROUTE)/$(DESIGN).spef $(ROUTE)/route.guide $(ROUTE)/reports
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(ROUTE)/route.log
+	STAGE_ODB=$@ STAGE_SPEF=$(ROUTE)/$(DESIGN).spef STAGE_REPORTS=$(ROUTE)/reports FLOW_MODE=shift \
+	  $(OPENROAD) flow/scripts/stage_report.tcl > $(ROUTE)/report_shift.log 2>&1
 
 route: $(ROUTE)/$(DESIGN).odb
 
+# Repair on extracted parasitics, incremental global and detailed routing
+$(ECO)/inputs.sha256: $(ROUTE)/$(DESIGN).odb FORCE
+	$(call stamp,$(ROUTE)/$(DESIGN).odb flow/scripts/eco.tcl $(STAGE_SCRIPTS),$(DONT_USE_CELLS))
+
+$(ECO)/$(DESIGN).odb: $(ECO)/inputs.sha256
+	rm -rf $(ECO)/*.odb $(ECO)/*.spef $(ECO)/reports
+	ECO_INPUT=$(ROUTE)/$(DESIGN).odb ECO_SPEF=$(ROUTE)/$(DESIGN).spef ECO_OUTPUT=$(ECO)/func.odb FLOW_MODE=func \
+	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO)/eco_func.log
+	ECO_INPUT=$(ECO)/func.odb ECO_SPEF=$(ECO)/func.spef ECO_OUTPUT=$@ FLOW_MODE=shift \
+	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO)/eco_shift.log
+	STAGE_ODB=$@ STAGE_SPEF=$(ECO)/$(DESIGN).spef STAGE_REPORTS=$(ECO)/reports/final FLOW_MODE=func \
+	  $(OPENROAD) flow/scripts/stage_report.tcl > $(ECO)/report_func.log 2>&1
+
+eco: $(ECO)/$(DESIGN).odb
+
 # Fill, final database, netlist and GDS
-$(FINAL)/inputs.sha256: $(ROUTE)/$(DESIGN).odb FORCE
-	$(call stamp,$(ROUTE)/$(DESIGN).odb flow/scripts/finish.tcl)
+$(FINAL)/inputs.sha256: $(ECO)/$(DESIGN).odb FORCE
+	$(call stamp,$(ECO)/$(DESIGN).odb flow/scripts/finish.tcl)
 
 $(FINAL)/final.gds: $(FINAL)/inputs.sha256
 	rm -f $(FINAL)/final.* $(FINAL)/$(DESIGN).v $(FINAL)/klayout.lyt
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FINAL)/finish.log
 
 finish: $(FINAL)/final.gds
-
-# Hand-off views: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, SDC
-VIEWS := $(BUILD)/views
-views: $(FINAL)/final.gds
-	mkdir -p $(VIEWS)
-	for corner in SS FF TT; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	done
-	ls $(VIEWS)/oviedo_dss.lef $(VIEWS)/oviedo_dss_SS.lib $(VIEWS)/oviedo_dss_TT.lib $(VIEWS)/oviedo_dss_FF.lib \
-	  $(VIEWS)/oviedo_dss.v $(VIEWS)/oviedo_dss.spef $(VIEWS)/oviedo_dss.gds
 
 # Full sign-off from a clean checkout: the command, then the project's own
 # checks on the final database and netlist. Every step runs, and the target
@@ -61,4 +73,6 @@ signoff: views
 	tail -1 $(FINAL)/check_floorplan.log; \
 	$(MAKE) check-routing ROUTED_DEF=$(FINAL)/final.def || status=1; \
 	$(MAKE) check-routing-broken ROUTED_DEF=$(FINAL)/final.def || status=1; \
+	$(MAKE) check-views || status=1; \
+	$(MAKE) check-views-broken || status=1; \
 	exit $$status

@@ -17,4 +17,11 @@ $bank setPlacementStatus PLACED
 $bank setOrient R90
 $bank setPlacementStatus FIRM
 
+# Weight memory 24 nm lower, half a track off the M4 grid
+set weights [$block findInst u_weights.u_weight_mem.u_macro]
+set box [$weights getBBox]
+$weights setPlacementStatus PLACED
+$weights setLocation [$box xMin] [expr {[$box yMin] - round(0.024 * $dbu)}]
+$weights setPlacementStatus FIRM
+
 write_db build/oviedo_dss/broken/oviedo_dss.odb

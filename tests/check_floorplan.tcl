@@ -84,16 +84,31 @@ foreach inst [$block getInsts] {
   result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"
 
   # Flush with each core edge, or at least 14 um from it
+  # Flush allows less than a site or a row, where no cell fits, because the
+  # SRAMs are moved by up to 47 nm to put their pins on the M4 tracks.
   set gaps [list \
     west [expr {$left - $core_left}] east [expr {$core_right - $right}] \
     south [expr {$bottom - $core_bottom}] north [expr {$core_top - $top}]]
   set keepout 1
   foreach {edge gap} $gaps {
-    if {abs($gap) > 0.001 && $gap < 14.0} {
+    set flush [expr {$edge in {west east} ? 0.054 : 0.27}]
+    if {$gap < -0.001 || ($gap >= $flush && $gap < 14.0)} {
       set keepout 0
     }
   }
-  result $keepout [format "$name edge gaps %s (0 or >= 14 um)" [join [lmap {edge gap} $gaps {format "%s %.2f" $edge $gap}] ", "]]
+  result $keepout [format "$name edge gaps %s (flush or >= 14 um)" [join [lmap {edge gap} $gaps {format "%s %.3f" $edge $gap}] ", "]]
+
+  # Signal pins on the M4 tracks, which run 12 nm above each multiple of 48 nm
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2 - round(0.012 * $dbu)}]
+    if {$centre % round(0.048 * $dbu) != 0} {
+      incr off_track
+    }
+  }
+  result [expr {$off_track == 0}] "$name signal pins on M4 tracks ($off_track off)"
 
   # The M4 pins are on the master's west edge, so they face east in MY
   set pin_side [expr {$orient eq "MY" ? "east" : "west"}]
@@ -106,7 +121,7 @@ foreach inst [$block getInsts] {
     set south [expr {$bottom - $core_bottom < $core_top - $top}]
     result [expr {$south == ($bank == 0)}] "$name in the [expr {$bank == 0 ? "south" : "north"}] row of bank set $bank"
   } elseif {[string match *u_weight_mem* $name]} {
-    result [expr {abs($core_top - $top) <= 0.001}] "$name against the north edge"
+    result [expr {$core_top - $top >= 0 && $core_top - $top < 0.27}] "$name against the north edge"
   } elseif {[string match *u_table* $name]} {
     result [expr {$left >= $core_left + 2 * $core_width / 3}] "$name in the east third"
   }

@@ -1,4 +1,4 @@
-# Clock trees, timing repair at both corners and legalization of oviedo_dss
+# Clock trees, functional timing repair and legalization of oviedo_dss
 read_db build/oviedo_dss/place/oviedo_dss.odb
 source flow/scripts/corners.tcl
 source flow/scripts/reports.tcl
@@ -7,8 +7,6 @@ set reports build/oviedo_dss/cts/reports
 file mkdir $reports
 
 # Constraints and parasitics
-# scan_en stays free, as in placement, so that shift paths get hold repair.
-set ::scan_enable_free 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -59,8 +57,12 @@ clock_tree_synthesis \
 
 # SRAMs onto the register tree
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
-# ungated leaf net of the nearest register. Some SRAMs lie 30 to 45 um from any
-# ungated register, and that wire on a shared leaf broke the slew limit.
+# net one level above the ungated leaf of the nearest register, so that the
+# buffer takes the place of a leaf buffer. Hung on the leaf itself, the hit
+# banks were clocked 90 ps after the walker's registers at SS, which left their
+# read paths into the compare with no margin while the address paths had
+# 320 ps to spare. Some SRAMs lie 30 to 45 um from any ungated register, and
+# that wire on a shared leaf also broke the slew limit.
 proc ungated_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -95,6 +97,10 @@ foreach pin $sram_pins {
     }
   }
   set net [$nearest getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
   $pin connect $net
   set sram [[$pin getInst] getName]
   insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] \
@@ -154,8 +160,8 @@ puts "Split [dict size $spread_nets] spread leaf nets with $split_count buffers"
 # mean lies before that of the ungated registers, at the slow corner.
 estimate_parasitics -placement
 set slow_latency {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-  dict set slow_latency [sta::get_full_name $pin] [dict get $corners slow]
+dict for {pin pin_latency} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  dict set slow_latency [sta::get_full_name $pin] [dict get $pin_latency SS]
 }
 
 proc register_sinks {net} {
@@ -218,35 +224,21 @@ report_clock_skew -hold
 report_corners
 sta::redirect_file_end
 
-# Setup and hold at both corners
-# Hold is repaired with 10 ps over the SDC's uncertainty, because the estimate
-# at placement read hold within a few ps of extraction on small blocks but not
-# on the long SRAM pin nets.
+# Setup and hold at SS, TT and FF
+# The shift mode is repaired next, in a session of its own. Hold is repaired
+# with 5 ps over the SDC's uncertainty. A 10 ps margin took 5,969 hold buffers
+# here against a 59.9 ps skew at SS, and global route and the ECO stage repair
+# hold again on better parasitics.
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 
 # Legalization
 detailed_placement
 check_placement -verbose
 
-# Reports at both corners
+# Reports at every corner
 estimate_parasitics -placement
-sta::redirect_file_begin $reports/summary.rpt
-report_corners
-report_clock_tree
-report_clock_skew -setup
-report_clock_skew -hold
-report_design_area
-report_cell_usage
-sta::redirect_file_end
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_stage $reports
 
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -group_path_count 5 \
-    -fields {slew cap fanout} -digits 1 > $reports/setup_$corner.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 5 \
-    -fields {slew cap fanout} -digits 1 > $reports/hold_$corner.rpt
-}
-
-write_db build/oviedo_dss/cts/oviedo_dss.odb
+write_db build/oviedo_dss/cts/func.odb

@@ -49,9 +49,21 @@ source $platform/openRoad/make_tracks.tcl
 
 # Macros
 # Every fakeram has its pins on the west edge (M4), so MY turns them east.
+# The fakeram pins are 24 nm squares on M4, 12 nm above a multiple of 48 nm
+# from the macro's origin, and the M4 tracks run 12 nm above each multiple of
+# 48 nm. So each SRAM's y is rounded to 48 nm, towards the core centre, which
+# puts every pin on a track.
 proc place_sram {inst x y orient} {
+  set pitch [um 0.048]
+  set y_dbu [um $y]
+  if {$y < $::core_bottom + ($::core_top - $::core_bottom) / 2} {
+    set y_dbu [expr {($y_dbu + $pitch - 1) / $pitch * $pitch}]
+  } else {
+    set y_dbu [expr {$y_dbu / $pitch * $pitch}]
+  }
+  set y [expr {double($y_dbu) / $::dbu}]
   $inst setOrient $orient
-  $inst setLocation [um $x] [um $y]
+  $inst setLocation [um $x] $y_dbu
   $inst setPlacementStatus FIRM
   puts [format "  %-36s %-4s at %7.2f %7.2f" [$inst getName] $orient $x $y]
 }

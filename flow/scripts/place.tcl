@@ -2,8 +2,8 @@
 source flow/scripts/platform.tcl
 read_db build/oviedo_dss/floorplan/3_pdn.odb
 
-# scan_en stays free in the flow, so that shift paths are timed and repaired
-set ::scan_enable_free 1
+# Placement is timed in the functional mode at SS. Both modes are timed
+# from the clock tree on.
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -52,6 +52,8 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 5 * $dbu / 2}]
   $buffer setPlacementStatus PLACED
 }
+
+source flow/scripts/scan_enable_tree.tcl
 
 # Tie cells next to their loads
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H

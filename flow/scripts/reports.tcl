@@ -1,12 +1,26 @@
 # Stage reports shared by the clock tree and routing stages
 
 proc report_corners {} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %7.1f ps" $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  foreach corner $::corners {
+    set line [format "$::mode %-3s" $corner]
+    foreach {check path_delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $path_delay -scenes $corner -sort_by_slack -group_path_count 1]
+      set slack [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : "none"}]
+      append line [format "  $check WNS %8.1f ps" $slack]
+    }
+    puts $line
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+}
+
+# Worst paths at every corner, setup and hold
+proc report_corner_paths {reports prefix} {
+  foreach name $::corners {
+    report_checks -path_delay max -scenes $name -group_path_count 5 \
+      -fields {slew cap fanout} -digits 1 > $reports/${prefix}setup_${::mode}_$name.rpt
+    report_checks -path_delay min -scenes $name -group_path_count 5 \
+      -fields {slew cap fanout} -digits 1 > $reports/${prefix}hold_${::mode}_$name.rpt
   }
 }
 
@@ -78,4 +92,19 @@ proc report_clock_tree {} {
     }
   }
   puts [format "Clock pin slew: worst %.1f ps at %s, %d pins over 60 ps (slowest corner)" $worst_slew $worst_pin $slow_pins]
+}
+
+# Stage summary of the session's mode: slack at every corner, the trees,
+# area, cells, electrical misses and the worst paths
+proc report_stage {reports {prefix ""}} {
+  sta::redirect_file_begin $reports/${prefix}${::mode}_summary.rpt
+  report_corners
+  report_clock_tree
+  report_clock_skew -setup
+  report_clock_skew -hold
+  report_design_area
+  report_cell_usage
+  sta::redirect_file_end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${prefix}${::mode}_electrical.rpt
+  report_corner_paths $reports $prefix
 }

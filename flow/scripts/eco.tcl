@@ -1,0 +1,106 @@
+# Repair of one mode on extracted parasitics of the routed oviedo_dss
+# ECO_INPUT and ECO_SPEF name the routed database and its parasitics, and
+# ECO_OUTPUT the database to write, with its SPEF beside it.
+read_db $::env(ECO_INPUT)
+source flow/scripts/corners.tcl
+source flow/scripts/reports.tcl
+
+set output $::env(ECO_OUTPUT)
+set output_spef [file rootname $output].spef
+set reports build/oviedo_dss/eco/reports
+file mkdir $reports
+
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+sta::redirect_file_begin $reports/${mode}_before.rpt
+report_corners
+sta::redirect_file_end
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${mode}_electrical_before.rpt
+
+# Cells before the repair
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repairs
+# Global routing is rebuilt in incremental mode, so that the repairs see
+# routed parasitics and the router keeps the wires of untouched nets. The
+# margins are small, because the session reads the extracted parasitics at
+# every corner as sign-off does, and only the rerouted nets move again.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 3 -verbose
+
+# Legalization of the new and resized cells only
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires of every net on a new, resized or moved cell are rebuilt
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO $mode: [llength $changed] new or resized cells, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/${mode}_congestion.rpt
+global_connect
+
+# A round without changes keeps the routing and the parasitics as they are.
+if {[dict size $touched]} {
+  detailed_route \
+    -output_drc $reports/${mode}_route_drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose 1
+  write_db $output
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $output_spef
+} else {
+  write_db $output
+  file copy -force $::env(ECO_SPEF) $output_spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $output_spef
+}
+
+report_stage $reports

@@ -4,7 +4,7 @@ OVIEDO-DSS is one seeder slice of a level-1 track trigger. It takes the hits of
 three downstream fibre stations over a 32-bit AXI4-Stream, stores each event in
 six double-buffered SRAMs, enumerates hit triplets inside programmable slope
 windows at one candidate per cycle, scores each triplet with a small INT8
-network (6 inputs, 6 hidden ReLU neurons, one output) whose weights come from
+network (6 inputs, 8 hidden ReLU neurons, one output) whose weights come from
 an SRAM, and sends the kept seeds with search windows on four upstream strip
 layers as 128-bit words, exactly 14 cycles after the candidate register. An
 AHB-Lite port loads the weights and the window table and reads counters. It is
