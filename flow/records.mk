@@ -1,0 +1,32 @@
+# Layout pictures and clock tree figures of the routed oviedo_dss
+
+RECORDS ?= $(BUILD)/records
+RECORDS_DEF ?= $(BUILD)/final/final.def
+RECORDS_ODB ?= $(BUILD)/final/final.odb
+RECORDS_SPEF ?= $(BUILD)/final/$(DESIGN).spef
+
+# The router writes its congestion report only when a gcell is over capacity,
+# so a missing report draws no congestion map.
+CONGESTION_REPORT ?= $(wildcard $(BUILD)/route/reports/congestion_after_repair.rpt)
+
+.PHONY: pictures clock-figures
+
+pictures: $(BUILD)/final/final.gds
+	mkdir -p $(RECORDS)
+	LAYOUT_DEF=$(RECORDS_DEF) LAYOUT_IMAGE=$(RECORDS)/layout.png \
+	  klayout -b -r flow/scripts/image.py > $(RECORDS)/layout.log 2>&1 || { tail -5 $(RECORDS)/layout.log >&2; exit 1; }
+	tail -1 $(RECORDS)/layout.log
+	DENSITY_DEF=$(RECORDS_DEF) DENSITY_IMAGE=$(RECORDS)/density.png \
+	  CONGESTION_REPORT=$(CONGESTION_REPORT) CONGESTION_IMAGE=$(RECORDS)/congestion.png \
+	  python3 flow/scripts/density_map.py
+
+# One session per corner, as for the hand-off views
+clock-figures: $(BUILD)/final/final.gds
+	mkdir -p $(RECORDS)
+	for corner in TT SS; do \
+	  CLOCK_CORNER=$$corner CLOCK_ODB=$(RECORDS_ODB) CLOCK_SPEF=$(RECORDS_SPEF) \
+	  CLOCK_FIGURES=$(RECORDS)/clock_figures_$$corner.txt \
+	  $(OPENROAD) flow/scripts/clock_figures.tcl > $(RECORDS)/clock_figures_$$corner.log 2>&1 \
+	  || { tail -20 $(RECORDS)/clock_figures_$$corner.log >&2; exit 1; }; \
+	  cat $(RECORDS)/clock_figures_$$corner.txt; \
+	done
