@@ -2,72 +2,510 @@ OVIEDO-DSS integration notes
 ============================
 
 The slice is delivered as a hard macro for the track-trigger processor, one
-instance per fibre-tracker sector. This document lists what the processor's
-top level needs to place, connect and time it.
+instance per fibre-tracker sector. It is a flat ASAP7 block of 185.76 by
+124.47 um with eight SRAM macros inside. Hits enter on the west edge, seed
+words leave on the east edge, and the AHB port, scan, clocks and resets are
+on the north edge. This document gives what the processor's top level needs
+to place, connect, power and time it, and to test it.
 
 Views
 -----
+
+``make views`` writes every view from the final database into
+``build/oviedo_dss/views/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
+     - File
      - Notes
    * - GDS
-     - ``make finish``
+     - ``oviedo_dss.gds``
      - Streamed from the final database with the kit's layer map, macros
        included
    * - Abstract LEF
-     - ``make views``
-     - Pins, obstructions on M1 to M7, M8 and M9 supply pins; the reserved
-       M7 bands are left open
+     - ``oviedo_dss.lef``
+     - Signal pins, supply pins on M8 and M9, obstructions on M1 to M6 and
+       on M7 outside the reserved bands
    * - Liberty
-     - ``make views``
-     - One file per corner, each written in a session of its own
+     - ``oviedo_dss_func_SS.lib`` and the other five of the modes ``func``
+       and ``shift`` at SS, TT and FF
+     - Timing models written from the routed block, one session for each
+       mode and corner. Their arcs count from the clock pins, so the clock
+       insertion delay is inside them.
    * - Netlist
-     - ``make finish``
-     - Scan-inserted, flat
+     - ``oviedo_dss.v``
+     - Flat, with the scan flip-flops, the stitched chains and the clock
+       trees
    * - SPEF
-     - ``make views``
-     - One file per corner
+     - ``oviedo_dss.spef``
+     - Extracted from the final database
    * - SDC
-     - ``constraints/``
-     - ``func.sdc`` and ``shift.sdc``
+     - ``oviedo_dss_func_ports.sdc``, ``oviedo_dss_func_internal.sdc`` and
+       the same pair for ``shift``
+     - The port part (clocks, drivers, loads, budgets) and the exceptions
+       inside the block. Each pair gives the same commands as the block's
+       own constraints of that mode.
 
-Ports and pins
---------------
+Pins
+----
 
-Pins are placed by edge, as the data flows: the hit stream on the west edge,
-the seed stream on the east edge, and the AHB port, scan, clocks and resets on
-the north edge. The south edge has no signal pins. Port timing is in the
-interface specification and in the constraints.
+The pin placer put every signal pin on the edge that its data flow asks for
+and chose the order of the bits within a bus, so no bus is in bit order and
+each bit must be taken from the table of positions at the end of this
+document. Pins on the north edge are on M5 and pins on the east and west
+edges on M4. The positions are pin centres, along the edge, from the die's
+lower left corner.
 
-``scan_en`` must be low in functional operation. ``ahb_hburst`` and
-``ahb_hprot`` are not used.
+.. include:: pins.rst
+   :start-after: .. signal pin summary
+   :end-before: .. supply pins
 
-Clocks and resets
------------------
+The scan inputs and the unused AHB inputs (``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]``) had no load when the pins were placed, so they sit
+together at the north-east corner. ``scan_en`` must be low in functional
+operation.
 
-``core_clk`` (1.2 GHz) and ``fabric_clk`` (300 MHz) are asynchronous to each
-other, and every crossing inside the slice is synchronized. Both clocks must
-run while either reset is asserted. Each reset may be asserted at any time
-and must stay low for at least two ``fabric_clk`` cycles. The hit and seed
-ports are timed from the mean clock arrival at their registers, so the top
-level's budgets of 290 ps (hit stream) and 420 ps (seed stream) hold when the
-slice's clock pin is driven at the same insertion delay as the neighbouring
-blocks.
+Routing and the reserved M7 bands
+---------------------------------
 
-Power and routing
------------------
+Signal routing inside the slice uses M2 to M7. One third of the M7 tracks is
+kept free for the sector-to-sector trigger buses that cross the slice. The
+floorplan divides the die width into 12 equal shares (15.48 um) and puts one
+band of 81 M7 tracks (5.184 um) in the middle of each share, on the M7 track
+grid (64 nm pitch, 16 nm offset). This gives 972 of the 2,903 M7 tracks. The
+bands run the full height of the die.
 
-The supplies ``VDD`` and ``VSS`` are pins on the M8 and M9 mesh. Signal routing
-inside the slice uses M1 to M7. One third of the M7 tracks is kept free, as
-evenly spaced vertical bands across the whole block, for the sector-to-sector
-trigger buses that cross the slice. The bands carry M7 routing blockages in
-the layout and are open in the abstract LEF, so the top-level router may use
-them.
+.. include:: pins.rst
+   :start-after: .. reserved bands
+   :end-before: .. pin positions
 
-For static IR drop the slice assumes 1.5 mW for each 256 x 32 macro and 3 mW
-for the 64 x 256 and 256 x 64 macros, and a limit of 3% per rail for the block
-alone. The processor's own share of the drop adds to the slice's.
+The bands carry M7 routing blockages in the layout, and the routed database
+has no block wiring, supply strap or via to M7 inside them. The abstract LEF
+obstructs M1 to M6 over the whole die and M7 only between the bands, so the
+top-level router can use the bands on M7 and the area between the supply
+stripes on M8 and M9.
+
+Supply grid
+-----------
+
+``VDD`` and ``VSS`` are the only supplies. The grid has M1 and M2 rails on
+every row (18 nm wide, 0.54 um pitch) and straps on M5 to M9. The SRAMs'
+supply pins run along M4 and connect to the M5 straps above them. The M7
+straps are one ``VDD`` and ``VSS`` pair in the middle of each gap between two
+bands, and the via stacks from M8 down to M6 land only on them, so no supply
+via lies in a band.
+
+.. include:: pins.rst
+   :start-after: .. supply stripes
+   :end-before: .. reserved bands
+
+In the routed database the supply pins are the M9 stripes. The abstract LEF
+adds the M8 stripes as pin shapes, so that the top can connect on either
+layer.
+
+.. include:: pins.rst
+   :start-after: .. supply pins
+   :end-before: .. supply stripes
+
+IR drop
+~~~~~~~
+
+Sign-off judges the static drop of each rail against 3% of the 0.7 V supply
+(21 mV), at the typical corner, with the power of the sustained workload
+(the testbench's ``workload`` run on the final netlist). Each rail is fed
+over its M9 pin stripes and no bump or package model is used, so the drop is
+that of the block alone, from its M9 pins. The drop in the top's grid and
+bumps down to those pins adds to it, and the processor must share its own
+limit between the two levels.
+
+The SRAM views have no meaningful power. Sign-off adds a fixed power to every
+macro instance, 1.5 mW for each ``fakeram7_256x32`` and 3 mW for the
+``fakeram7_64x256`` and the ``fakeram_256x64`` (15 mW for the eight), as the
+sign-off limits set it. It adds these to what the fakeram Liberty gives, so
+the currents are higher than either alone. The figures and their sources are
+in the run records (Analyses, sections Power and IR drop).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Registers
+   * - ``core_clk``
+     - 833.3 ps (1.2 GHz)
+     - 10 ns
+     - 6,156 flip-flops and the eight SRAMs
+   * - ``fabric_clk``
+     - 3.333 ns (300 MHz), asynchronous to ``core_clk``
+     - 10 ns
+     - 108 flip-flops, the AHB side of the bridge
+
+Both clocks must run while either reset is asserted. Every crossing between
+the two domains is synchronized inside the slice, so the top needs no phase
+relation between them.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The port budgets below count from the mean clock arrival at the slice's
+registers, not from the clock pin. The top must therefore treat each clock
+pin as a sink whose insertion delay is the mean below, and balance it against
+the registers of the blocks on the other side of the ports (the cluster
+decoder for the hit stream, the strip matcher for the seed stream, the fabric
+for the AHB port). For example, if the decoder's registers see ``core_clk``
+at 500 ps at SS, the slice's ``core_clk`` pin must see it at 500 ps minus the
+slice's mean insertion delay at SS, which gives 500 - 312.5 = 187.5 ps with
+the figures below.
+
+.. list-table:: Clock latency from the clock pin to the register clock pins, ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean
+     - Min
+     - Max
+     - Port registers, farthest from the mean
+     - SRAM clock pins, mean
+   * - ``core_clk``
+     - SS
+     - 312.5
+     - 285.5
+     - 342.1
+     - 23.0
+     - 322.7
+   * - ``core_clk``
+     - TT
+     - 236.3
+     - 214.4
+     - 260.7
+     - 19.1
+     - 245.6
+   * - ``core_clk``
+     - FF
+     - 194.3
+     - 175.2
+     - 216.3
+     - 17.4
+     -
+   * - ``fabric_clk``
+     - SS
+     - 88.7
+     - 83.6
+     - 92.4
+     - 5.1
+     -
+   * - ``fabric_clk``
+     - TT
+     - 66.0
+     - 61.5
+     - 69.2
+     - 4.4
+     -
+   * - ``fabric_clk``
+     - FF
+     - 53.7
+     - 49.5
+     - 56.8
+     - 4.2
+     -
+
+The figures are those of run F4's final database with its extracted SPEF,
+from the ECO stage's clock report. The SRAM column comes from
+``flow/scripts/clock_figures.tcl`` on the routed database of the same run,
+since the ECO stage changes no clock net.
+
+Latency is the arrival midway between the early and the late path, so the
+5% derate drops out. The mean leaves out the SRAMs, as the port budgets do.
+The worst clock pin slew is 57.8 ps at TT, against a limit of 60 ps.
+
+Port timing
+-----------
+
+Every port budget is an external delay counted from the clock edge as it
+reaches the slice's registers, at their mean arrival. The constraints set
+this with ``at_mean_arrival``, which names the register nearest the mean at
+every corner as the ``-reference_pin`` of each ``set_input_delay`` and
+``set_output_delay``. A hit input with 290 ps therefore leaves the slice
+833.3 - 290 - 25 = 518 ps to its first register at SS, counted from the same
+edge and before the derates. Sign-off holds every register on a port path to within 5% of the
+period of the mean (41.7 ps on ``core_clk``), so no port is far from its
+budget. Minimum delays are 0, so the outside must not change a signal before
+the edge reaches the reference register.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - In, max / min (ps)
+     - Out, max / min (ps)
+   * - ``hit_tvalid``, ``hit_tdata``, ``hit_tlast``
+     - ``core_clk``
+     - 290 / 0
+     -
+   * - ``hit_tready``
+     - ``core_clk``
+     -
+     - 290 / 0
+   * - ``seed_tvalid``, ``seed_tdata``, ``seed_tlast``
+     - ``core_clk``
+     -
+     - 420 / 0
+   * - AHB inputs
+     - ``fabric_clk``
+     - 1650 / 0
+     -
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - ``fabric_clk``
+     -
+     - 1650 / 0
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - 333.3 / 0
+     - 333.3 / 0
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``fabric_clk``
+     - 1333.2 / 0
+     - 1333.2 / 0
+
+In the functional mode ``scan_en`` is held at 0. The scan ports are timed in
+this mode too, at 40% of their clock's period, because the last flip-flop of
+each chain also drives functional logic. The resets have no budget. The
+assertion of ``core_rst_n`` must reach every core register and the gated
+stream ports within one core period, and ``fabric_rst_n`` every fabric
+register and ``ahb_hreadyout`` within one fabric period, whatever the clock
+phase, so both may come straight from an asynchronous source.
+
+The constraints assume a ``BUFx2_ASAP7_75t_L`` driving every data input, a
+``BUFx4_ASAP7_75t_L`` driving each clock and 5 fF on every output. Every data
+port has a buffer of its own inside the slice.
+
+Resets
+------
+
+Each domain's reset is asserted at once and released by a two-stage
+synchronizer on its own clock. A reset must stay low for at least two
+``fabric_clk`` cycles (6.7 ns). The two resets need no order. The interface
+specification gives the full rules (OVIEDO-DSS interface, Resets), which in
+short are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Streams
+     - AHB port during the reset
+     - After the release
+   * - ``core_rst_n`` alone
+     - ``hit_tready`` and ``seed_tvalid`` fall at once, and events in the
+       slice are lost
+     - Every transfer ends with ERROR, a waiting one too unless its answer
+       had already crossed
+     - A transfer sampled at the first ``fabric_clk`` edge after the rise
+       ends with ERROR, from the second edge on transfers are served.
+       ``CTRL.ENABLE`` is 0, so ``hit_tready`` stays low until it is written.
+   * - ``fabric_rst_n`` alone
+     - Not affected, the core keeps processing
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and the bus is
+       ignored. An access already in the core completes there and its
+       answer is discarded.
+     - A transfer in the first cycle after the rise is accepted and served.
+
+The weight memory and the window table keep their content through both
+resets, but it is undefined after power-up. A start-up therefore asserts both
+resets with both clocks running, releases them, loads the weights and the
+window table over AHB while ``STATUS.IDLE`` is 1, and then sets
+``CTRL.ENABLE``.
+
+Scan
+----
+
+The slice has full scan in 16 chains. Chains 0 to 14 hold the ``core_clk``
+flip-flops and chain 15 the ``fabric_clk`` ones, so no chain mixes the
+domains. The core chains are vertical strips of the die in order from west
+to east, each running south and back north so that both ends lie under the
+north edge. Every scan flip-flop is an ``SDFHx1``, which has only an inverted
+output, so the data inverts at every stage and a chain of odd length inverts
+from ``scan_in`` to ``scan_out``. Every scan port has a buffer inside the
+slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - ``scan_out``
+     - First flip-flop (from ``scan_in``)
+     - Last flip-flop (to ``scan_out``)
+   * - 0
+     - ``core_clk``
+     - 410
+     - true
+     - ``u_csr.counter\[7\]$_SDFFE_PN0P_``
+     - ``u_csr.counter\[103\]$_SDFFE_PN0P_``
+   * - 1
+     - ``core_clk``
+     - 410
+     - true
+     - ``u_hidden.neuron\[2\].u_neuron.weights\[12\]$_DFF_P_``
+     - ``u_hidden.neuron\[2\].u_neuron.weights\[14\]$_DFF_P_``
+   * - 2
+     - ``core_clk``
+     - 410
+     - true
+     - ``u_features.feature_copy\[1\].copy_q\[14\]$_DFF_P_``
+     - ``u_features.feature_copy\[1\].copy_q\[9\]$_DFF_P_``
+   * - 3
+     - ``core_clk``
+     - 411
+     - inverted
+     - ``u_features.feature_copy\[1\].copy_q\[8\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.products\[3\]\[9\]$_DFF_P_``
+   * - 4
+     - ``core_clk``
+     - 410
+     - true
+     - ``u_hidden.neuron\[3\].u_neuron.products\[4\]\[15\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.products\[4\]\[13\]$_DFF_P_``
+   * - 5
+     - ``core_clk``
+     - 410
+     - true
+     - ``u_hidden.neuron\[3\].u_neuron.products\[4\]\[7\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.products\[4\]\[12\]$_DFF_P_``
+   * - 6
+     - ``core_clk``
+     - 410
+     - true
+     - ``u_hidden.neuron\[3\].u_neuron.weights\[36\]$_DFF_P_``
+     - ``u_hidden.neuron\[2\].u_neuron.products\[4\]\[10\]$_DFF_P_``
+   * - 7
+     - ``core_clk``
+     - 411
+     - inverted
+     - ``u_hidden.neuron\[3\].u_neuron.products\[5\]\[15\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.products\[5\]\[6\]$_DFF_P_``
+   * - 8
+     - ``core_clk``
+     - 410
+     - true
+     - ``u_csr.tmem_req$_SDFF_PN0_``
+     - ``u_features.feature_copy\[3\].copy_q\[34\]$_DFF_P_``
+   * - 9
+     - ``core_clk``
+     - 410
+     - true
+     - ``u_hidden.neuron\[7\].u_neuron.products\[4\]\[14\]$_DFF_P_``
+     - ``u_hidden.neuron\[7\].u_neuron.products\[4\]\[1\]$_DFF_P_``
+   * - 10
+     - ``core_clk``
+     - 410
+     - true
+     - ``u_hidden.neuron\[3\].u_neuron.products\[5\]\[13\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.products\[5\]\[14\]$_DFF_P_``
+   * - 11
+     - ``core_clk``
+     - 411
+     - inverted
+     - ``u_hidden.neuron\[3\].u_neuron.shift\[2\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.shift\[3\]$_DFF_P_``
+   * - 12
+     - ``core_clk``
+     - 410
+     - true
+     - ``u_hidden.neuron\[4\].u_neuron.weights\[27\]$_DFF_P_``
+     - ``u_hidden.neuron\[2\].u_neuron.products\[5\]\[11\]$_DFF_P_``
+   * - 13
+     - ``core_clk``
+     - 410
+     - true
+     - ``u_hidden.neuron\[4\].u_neuron.products\[3\]\[13\]$_DFF_P_``
+     - ``u_hidden.neuron\[4\].u_neuron.products\[3\]\[9\]$_DFF_P_``
+   * - 14
+     - ``core_clk``
+     - 411
+     - inverted
+     - ``u_hidden.neuron\[4\].u_neuron.products\[4\]\[15\]$_DFF_P_``
+     - ``u_hidden.neuron\[4\].u_neuron.sum\[2\]$_DFF_P_``
+   * - 15
+     - ``fabric_clk``
+     - 106
+     - true
+     - ``u_ahb_bridge.capture_addr\[8\]$_DFFE_PP_``
+     - ``u_ahb_bridge.capture_addr\[14\]$_DFFE_PP_``
+
+The names are those of the netlist. Three first stages of synchronizers were
+moved off the chain ends, so that no chain ends on one.
+
+Flip-flops outside the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Reason
+   * - ``u_core_reset.meta$_DFF_PN0_``, ``u_core_reset.rst_out$_DFF_PN0_``
+     - ``DFFASRHQNx1``
+     - Reset synchronizer of ``core_clk``. Its asynchronous clear is its
+       function, and no ASAP7 scan flip-flop has one.
+   * - ``u_fabric_reset.meta$_DFF_PN0_``, ``u_fabric_reset.rst_out$_DFF_PN0_``
+     - ``DFFASRHQNx1``
+     - Reset synchronizer of ``fabric_clk``, for the same reason
+
+These four get a known state only from their resets. Before shifting, both
+resets are asserted for a few cycles with the clocks running and then held
+high for the whole test, so that the synchronized resets stay constant. The
+other flip-flops have synchronous resets, which act through D and are
+deselected while ``scan_en`` is high. The 89 clock gates (``ICGx1``) take
+``scan_en`` on their test enable and pass the clock throughout the shift.
+
+Scan enable and shift timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` drives 6,349 pins, the SE pins of the 6,260 scan flip-flops and
+the test enables of the 89 clock gates, through a buffer tree built from the
+pin locations. A ``BUFx16f`` root under the north edge, near the
+``scan_en`` pin, drives two ``BUFx12f`` trunks, which drive 16 ``BUFx8`` branches, which
+drive 256 ``BUFx4f`` leaves of at most 32 pins each.
+
+The ``shift`` mode runs both clocks at 10 ns (100 MHz). Every port is held to
+40% of its clock's period (4 ns) from the mean arrival, the AHB port and
+chain 15 on ``fabric_clk`` and the rest on ``core_clk``. ``scan_en`` is timed
+against both clocks, since it must settle at every SE pin and clock gate of
+both domains within one shift cycle. It is not held in this mode, so the
+capture paths are timed at 100 MHz too. Capture at the functional speed is
+not timed.
+
+Known limits
+------------
+
+* The SRAMs have a typical timing view only. Their delays carry a 10% derate
+  instead of 5% at every corner, and timing through them, in the block and
+  in its Liberty models, is an estimate.
+* The fakeram Liberty gives every SRAM the same clock energy whatever its
+  size, so no SRAM power figure is a real estimate (Analyses, section
+  Power).
+* Three mutants survive the testbench, each explained in the verification
+  notes (OVIEDO-DSS verification, Mutants). None changes a result at the
+  ports that the interface specifies.
+* Run F4 passes every applicable check of the sign-off command with no
+  open item; the record of its main figures is described in the run records
+  (Closure, run F4). Setup margin at SS is +7.3 ps and hold margin at FF
+  +1.8 ps, and the worst clock pin has 2.2 ps of slew margin at TT, so a top
+  that adds wire or load at the block's ports should time it flat.
+
+Pin positions
+-------------
+
+.. include:: pins.rst
+   :start-after: .. pin positions

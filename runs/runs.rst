@@ -127,9 +127,39 @@ loaded before it.
      - 68,764
      -
      -
+   * - P8
+     - ac2b321 with HIDDEN = 8, scratch copy
+     - 8
+     - delay-driven
+     - placement
+     - -15.5 (``scan_en`` timed)
+     - -0.03
+     -
+     -
+     -
+     - 57,019
+     - 56,423 without taps
+     -
+   * - F4
+     - dc4a9ec
+     - 8
+     - delay-driven
+     - GDS, full sign-off
+     - +7.3 (signoff ``func``); the flow's last +7.3
+     - 0
+     - +1.8 at FF, +3.6 at SS, +5.6 at TT
+     - 0
+     - 0
+     - 57,019
+     - 62,009 without taps (65,184 with)
+     - 8,334 of cells, 23,122 die
 
 Records
 -------
 
 * ``placement.rst``: runs P1 to P7, from the first placement to timing met.
 * ``first_pass.rst``: run F1, the first pass to GDS and its full sign-off.
+* ``size.rst``: the size record, HIDDEN = 6 against 8 by cell class and unit.
+* ``closure.rst``: run F4, each class of miss from F1 and F3 to its cause and
+  fix, flow against sign-off, and the final figures.
+* ``analyses.rst``: latency, power, IR drop and outline figures.
