@@ -498,9 +498,10 @@ Known limits
 * Three mutants survive the testbench, each explained in the verification
   notes (OVIEDO-DSS verification, Mutants). None changes a result at the
   ports that the interface specifies.
-* Run F4 passes every applicable check of the sign-off command with no
-  open item; the record of its main figures is described in the run records
-  (Closure, run F4). Setup margin at SS is +7.3 ps and hold margin at FF
+* Release 1.0 (run R1, a clean build of run F4's design and flow) passes
+  every applicable check of the sign-off command with the release bars and
+  no open item (OVIEDO-DSS release 1.0, section Sign-off). The figures in
+  this document are F4's, which R1 repeats to within 0.5 ps. Setup margin at SS is +7.3 ps and hold margin at FF
   +1.8 ps, and the worst clock pin has 2.2 ps of slew margin at TT, so a top
   that adds wire or load at the block's ports should time it flat.
 

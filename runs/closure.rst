@@ -32,6 +32,11 @@ F1's figures at HIDDEN = 6 (for example ``synth_cells: 57011, recorded as
 ``record`` is not compared in a run that writes it, so the next run without
 ``--record`` compares against these figures.
 
+A single ``make signoff`` from a clean clone of commit c3c2688 (run R1,
+recorded in ``release.rst``) later rebuilt every stage and ended
+``SIGNOFF PASS`` again, with every own check passing. Its figures are F4's
+to within 0.5 ps.
+
 The own checks pass on the final database and netlist: the scan shift
 through all 16 chains, the floorplan and scan targets (starting utilization
 51.6%, final 57.0%, SLVT 18.7% of 62,009 cells), the reserved M7 bands and

@@ -153,6 +153,19 @@ loaded before it.
      - 57,019
      - 62,009 without taps (65,184 with)
      - 8,334 of cells, 23,122 die
+   * - R1
+     - c3c2688, clean clone
+     - 8
+     - delay-driven
+     - GDS, views, full sign-off and ``--release``
+     - +7.3 (signoff ``func``)
+     - 0
+     - +1.8 at FF, +3.6 at SS, +5.6 at TT
+     - 0
+     - 0
+     - 57,011 (signoff's count)
+     - 62,009 without taps (65,184 with)
+     - 8,242 of cells (signoff's figure), 23,122 die
 
 Records
 -------
@@ -163,3 +176,4 @@ Records
 * ``closure.rst``: run F4, each class of miss from F1 and F3 to its cause and
   fix, flow against sign-off, and the final figures.
 * ``analyses.rst``: latency, power, IR drop and outline figures.
+* ``release.rst``: run R1, release 1.0 from a clean clone.

@@ -1,0 +1,76 @@
+Release run R1
+==============
+
+Run R1 built commit c3c2688 from a fresh clone with an empty ``build/``,
+by ``make signoff THREADS=8`` alone. Nothing was carried over from run F4's
+checkout. The clone stood outside the project's usual folder for the build,
+and was moved beside it before the release run, so that the release run
+could compare the locked limits.
+
+Verdicts
+--------
+
+``make signoff`` took 156 minutes (710 CPU minutes) and ended::
+
+    SIGNOFF PASS oviedo_dss: 29 passed; not applicable: lock, frozen, antenna,
+    rebuilt, levels
+
+``lock`` was not applicable in that run only because no locked limits were
+found beside the clone. The own checks that ``make signoff`` runs next all
+passed::
+
+    FOURSTATE PASS
+    SCANSHIFT PASS: 16 chains, 539 shift cycles
+    All floorplan and scan checks passed
+    ROUTING CHECK PASS
+    ABSTRACT CHECK PASS
+    LIBERTY CHECK PASS          (six times, func and shift at SS, TT and FF)
+
+and the damaged copies failed as they must::
+
+    FAIL  supply net VDD: M7 wire at x 7.496 to 7.896 um in a band
+    ROUTING CHECK FAIL: 1 violations
+    ABSTRACT CHECK FAIL
+    FAIL  fabric_clk input ahb_hready rise max flat 3232.47 ps, model 3212.47 ps
+    LIBERTY CHECK FAIL
+
+``signoff run signoff/oviedo_dss.toml --release -j 8`` on the same build,
+with the locked limits in reach, ended after 18 minutes::
+
+    SIGNOFF PASS oviedo_dss: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its ``lock`` check compared the locked limits and passed. As in every run of
+the command, ``drc`` ran the deck on 50 of the die's 247 windows, drawn at
+random, and judged 22,696 markers in 18 rules as ones that stock blocks
+break too. The other 197 windows were not checked in R1.
+
+Against run F4
+--------------
+
+Every stage up to the global route repeated F4's reports byte for byte.
+The detailed router did not quite repeat itself, so the routed database
+differs from F4's by 7 of 550,349 vias and 2 um of 294,244 um of wire. The
+sign-off figures moved by as much:
+
+.. list-table:: Worst slack, ps
+   :header-rows: 1
+
+   * - Check
+     - F4
+     - R1
+   * - Setup ``func`` SS / TT / FF
+     - +7.30 / +157.77 / +227.07
+     - +7.31 / +157.78 / +227.08
+   * - Setup ``shift`` SS / TT / FF
+     - +110.26 / +326.51 / +445.60
+     - +110.26 / +326.51 / +445.60
+   * - Hold SS / TT / FF, both modes
+     - +3.56 / +5.58 / +1.77
+     - +4.02 / +5.58 / +1.77
+   * - Core clock skew at SS
+     - 56.56
+     - 56.57
+
+Power (51.19 mW at TT), the clock arrivals, IR drop, cell counts and the
+outline are the same to the figures given. ``record`` passed against the
+figures that F4 wrote into ``runs/signoff.csv``.

@@ -19,39 +19,55 @@ the network array across the middle, the reserved M7 bands shaded.
 
 ## Targets and results
 
-**SIGNOFF PASS** on run F4 (commit dc4a9ec, HIDDEN = 8): `SIGNOFF PASS
-oviedo_dss: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-record`. That run wrote `runs/signoff.csv` with `--record`; the run before it
-gave the same figures and failed only `record`, against F1's figures at
-HIDDEN = 6. `signoff/pending` is empty, and the own checks pass on the final
-database and netlist. The database was built stage by stage in one checkout
-with the make targets of that commit, not by a single `make signoff` from a
-clean clone, which is still to be run.
+**Release 1.0, SIGNOFF PASS.** Run R1 built commit c3c2688 from a clean
+clone with an empty `build/` by `make signoff THREADS=8`, which ended
+`SIGNOFF PASS oviedo_dss: 29 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels` (no locked limits lay beside that clone) and passed every
+own check. `signoff run --release` on the same build, with the locked limits
+in reach, ended `SIGNOFF PASS oviedo_dss: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels`. `signoff/pending` is empty. The design and flow
+are those of commit dc4a9ec (run F4), whose figures R1 repeats to within
+0.5 ps. The release record is `doc/release.rst`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS with OCV | 1.2 GHz (833.3 ps) | +7.3 ps (`func`), +110.3 ps (`shift`) | F4, signoff |
-| Hold, every mode and corner | no violation | +3.6 ps SS, +5.6 ps TT, +1.8 ps FF (both modes) | F4, signoff |
-| Throughput, sustained workload | 1000 permille | 1000 | bench `workload`, F4 signoff |
-| Latency, candidate register to port | identical, at most 20 cycles | 14 for every word | bench and gatesim, F4 signoff |
-| Port budgets and skew at port registers | 290 / 420 / 1650 ps, within 41.7 ps of the mean | met; port registers within 23.0 ps at SS | F4, signoff and flow |
-| Clock slew at TT | at most 60 ps | 57.8 ps | F4, signoff and `make clock-figures` |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss; worst slew 254 ps against 320 ps | F4, signoff |
-| Static IR drop | at most 3% per rail | 2.45% VDD, 2.52% VSS (SRAM powers of the specification) | F4, signoff |
-| SLVT share | at most 32% | 18.7% | F4, own check |
-| Starting utilization, aspect | 52%, about 1.5:1 | 51.6%, core 183.06 x 121.77 um (aspect 1.503), die 185.76 x 124.47 um (23,122 um2); 57.0% final | F4, own check |
-| Placed cells | about 52,000 | 62,009 without taps (65,184 with) | F4, own check |
-| DRC, LVS, routing | clean | 0 router violations, no overflow; drc and lvs pass | F4, signoff |
-| Equivalence, crossings, structure | pass | pass | F4, signoff |
-| Power on the sustained workload | recorded | 51.2 mW at TT, 41.9 mW of it the SRAMs (estimates, see `runs/analyses.rst`) | F4, signoff |
-| Scan shift through every chain, routed netlist | all 16 chains | pass | F4, own check |
-| Reserved M7 bands free, supplies on M8/M9 | free | free; supply pins on M9 | F4, own check |
-| Abstract LEF bands open, Liberty models against flat timing | pass | pass at SS, TT and FF in both modes | F4, own checks |
+Every figure below is from run R1 at commit c3c2688, by the sign-off
+command unless the last column names an own check or the bench.
 
-The run records are in `runs/` (`closure.rst` for F4, with the flow's last
-slack against sign-off's for each mode and corner, `f4_clocks.rst` for the
-clock trees, `f4_density.png` for the placement density, `size.rst` for the
-choice of HIDDEN).
+| Target of the specification | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 833.3 ps (1.2 GHz) | +7.3 ps `func`, +110.3 ps `shift` (TT +157.8, FF +227.1 `func`) | slack, corners | closed |
+| Hold at SS and FF (TT too) | no violation | +4.0 ps SS, +5.6 ps TT, +1.8 ps FF, both modes | slack, corners | closed |
+| Setup and hold uncertainty | 25 ps, 8 ps | applied in both modes | clocks, sdc | closed |
+| Fabric clock, asynchronous | 300 MHz | 3.333 ns, every crossing synchronized | clocks, crossings | closed |
+| Scan shift mode, full scan, clock gating | 100 MHz | 10 ns in `shift`; 16 chains shift on the routed netlist; 89 clock gates | slack; own check `make scanshift` | closed |
+| Hit input and output delay | 290 ps | met, port registers within 23.0 ps of the mean at SS | constrained, slack | closed |
+| Seed output delay | 420 ps | met | constrained, slack | closed |
+| AHB input and output delay, fabric clock | 1.65 ns | met | constrained, slack | closed |
+| Latency, candidate register to seed port | identical, at most 20 cycles | 14 for every word, RTL and routed netlist | bench, gatesim | closed |
+| Throughput, sustained across events | one candidate per cycle | 1000 permille | bench (`workload`) | closed |
+| Bit-exact against the reference model | every result | all bench runs pass on RTL, synthesized and routed netlists | bench, gatesim | closed |
+| Hidden neurons | 6 to 10 | 8 (`runs/size.rst`) | size record | closed |
+| SLVT share | at most 32% of cells | 18.7% | own check `make check` | closed |
+| Starting utilization | 52% | 51.6% (57.0% final) | own check `make check` | closed |
+| Outline | about 1.5:1, fixed at RTL freeze | core 183.06 x 121.77 um (1.503), die 185.76 x 124.47 um = 23,122 um2, goal at most 24,645 | goals, own check | closed |
+| Static IR drop, 1.5 mW per 256x32 and 3 mW per 64x256 or 256x64 macro | at most 3% per rail | 2.45% VDD, 2.52% VSS (estimate) | ir | closed |
+| Pin sides | hits west, seeds east, AHB and scan north | as specified | own check `make check` | closed |
+| Routing layers | signal M1 to M7, a third of M7 reserved, power on M8 and M9 | as specified, bands free; supply pins on M9 in the database, on M8 and M9 in the abstract | routing, grid; own checks `make check`, `make check-views` | closed |
+| Size | about 52,000 placed cells, eight SRAM macros | 62,009 cells without taps (65,184 with), eight macros | size, macros; own check | open: 19% above the plan |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss, worst slew 254 ps against 320 ps | electrical | closed |
+| Clock slew at TT | at most 60 ps | 57.8 ps | clocks | closed |
+| DRC, LVS, placement, routing | clean | pass, 0 router violations, no overflow; the DRC deck runs on 50 of 247 windows a run | drc, lvs, placement, routing | closed |
+| Antennas | no violation | not applicable, the kit has no antenna rules | antenna | not applicable |
+| Equivalence, crossings, structure | pass | pass | equiv, rtl, crossings, structure | closed |
+| Coverage and mutants | the command's bars | pass, three survivors explained | coverage, mutants | closed |
+| No control output unknown after reset | none | none | own check `make fourstate` | closed |
+| Power on the sustained workload | recorded | 51.2 mW at TT, 41.9 mW of it the SRAMs (estimate, `runs/analyses.rst`) | power | closed |
+| Hand-off views | GDS, abstract LEF, Liberty, netlist, SPEF, SDC | written; bands open, Liberty within 5 ps of flat timing in both modes at SS, TT and FF | own check `make check-views` | closed |
+
+The run records are in `runs/` (`runs.rst` for the table of runs,
+`closure.rst` for F4 with the flow's last slack against sign-off's for each
+mode and corner, `f4_clocks.rst` for the clock trees, `f4_density.png` for
+the placement density, `size.rst` for the choice of HIDDEN, `release.rst`
+for R1).
 
 ## Layout of the repository
 
@@ -64,7 +80,7 @@ choice of HIDDEN).
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis settings and the Tcl stages of the back end |
 | `signoff/` | Sign-off configuration, the locked limits and the open items |
-| `doc/` | Specification, interface, design review and integration notes |
+| `doc/` | Specification, interface, design review, integration notes and release record |
 | `runs/` | Runs table, run records and layout pictures |
 
 ## Tools
@@ -98,13 +114,16 @@ placed database. It takes about 25 minutes on 8 threads. Single stages:
     make pictures clock-figures   # layout and density pictures, clock-tree figures
     make signoff        # every view, the full signoff run and the own checks
 
+The release run follows `make signoff` on the same build:
+
+    signoff run signoff/oviedo_dss.toml --release -j 8 --out build/signoff/release
+
 Each stage reruns when the content of its inputs changes. `THREADS` (default
 8) pins the thread count. Results go to `build/`, which can be a link to a
 cache folder.
 
 ## Open items
 
-- No single `make signoff` from a clean clone has been run at this commit.
 - The placed count, 62,009 cells without taps, stands 19% above the planned
   52,000. The size record names a delay target for ABC as the one further
   lever found, not taken.
@@ -119,5 +138,8 @@ cache folder.
   at SS, on `hit_tready`).
 - Three mutants survive, each explained in the verification notes. The SRAM
   timing views are typical only, so figures on paths through the macros and
-  the power and IR figures are estimates. The worst clock pin has 2.2 ps of
-  slew margin at TT.
+  the power and IR figures are estimates.
+- Margins are small: +7.3 ps of setup at SS, +1.8 ps of hold at FF, and the
+  worst clock pin has 2.2 ps of slew margin at TT.
+- The detailed router does not repeat itself exactly at 8 threads: R1
+  differs from F4 by 7 vias, and its figures by up to 0.5 ps (hold at SS).
