@@ -42,7 +42,11 @@ with the locked limits in reach, ended after 18 minutes::
 Its ``lock`` check compared the locked limits and passed. As in every run of
 the command, ``drc`` ran the deck on 50 of the die's 247 windows, drawn at
 random, and judged 22,696 markers in 18 rules as ones that stock blocks
-break too. The other 197 windows were not checked in R1.
+break too. Five further draws on R1's GDS (``signoff run --only drc --seed``
+1 to 5) each judged another 50 windows and passed, with 20,816 to 23,021
+markers in 14 stock rules. The draws overlap, and which windows they left
+out together was not counted, so no claim is made that every window of the
+die was checked.
 
 Against run F4
 --------------
