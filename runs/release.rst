@@ -51,10 +51,10 @@ die was checked.
 Against run F4
 --------------
 
-Every stage up to the global route repeated F4's reports byte for byte.
-The detailed router did not quite repeat itself, so the routed database
-differs from F4's by 7 of 550,349 vias and 2 um of 294,244 um of wire. The
-sign-off figures moved by as much:
+The reports of every stage up to the global route equal F4's byte for
+byte. The detailed router did not quite repeat itself: the routed database
+has 550,349 vias against F4's 550,342, and 294,244 um of wire against
+294,242. The sign-off figures moved by fractions of a picosecond:
 
 .. list-table:: Worst slack, ps
    :header-rows: 1

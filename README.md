@@ -141,5 +141,5 @@ cache folder.
   the power and IR figures are estimates.
 - Margins are small: +7.3 ps of setup at SS, +1.8 ps of hold at FF, and the
   worst clock pin has 2.2 ps of slew margin at TT.
-- The detailed router does not repeat itself exactly at 8 threads: R1
-  differs from F4 by 7 vias, and its figures by up to 0.5 ps (hold at SS).
+- The detailed router does not repeat itself exactly at 8 threads. R1 has
+  7 vias more than F4, and its figures differ by up to 0.5 ps (hold at SS).
