@@ -66,7 +66,7 @@ floorplan: $(FLOORPLAN)/3_pdn.odb
 
 # Placement and scan chains
 $(PLACE)/inputs.sha256: $(FLOORPLAN)/3_pdn.odb FORCE
-	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/scripts/platform.tcl flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl constraints/func.sdc,$(DONT_USE_CELLS))
+	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/scripts/platform.tcl flow/scripts/place.tcl flow/scripts/scan_common.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/spares.tcl constraints/func.sdc,$(DONT_USE_CELLS))
 
 $(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha256
 	rm -rf $(PLACE)/$(DESIGN).* $(PLACE)/reports
@@ -82,8 +82,10 @@ check: $(PLACE)/$(DESIGN).odb
 	$(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(PLACE)/check_floorplan.log
 
 # The check must fail on a placed database whose window table has been moved
-# 6 um from the east edge, whose first hit bank has been turned by 90 degrees
-# and whose weight memory lies half a track off the M4 grid.
+# 6 um from the east edge, whose first hit bank has been turned by 90 degrees,
+# whose weight memory lies half a track off the M4 grid, and in which one
+# spare input is left floating and one spare flip-flop is stitched into a
+# chain.
 check-broken: $(PLACE)/$(DESIGN).odb
 	mkdir -p $(BUILD)/broken
 	$(OPENROAD) tests/break_floorplan.tcl

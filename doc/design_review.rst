@@ -155,3 +155,75 @@ Second review
        low. Stored events drain. ``STATUS.IDLE`` covers both bank sets, the
        weight copy and the pipeline.
      - ``disable``: disable mid-event, drain, memory loads allowed.
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1 (clock tree, hold and power recovery, with spare
+cells) was read against release 1.0's records and RTL for faults at limits,
+errors and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - A delay target for ABC of 833 at HIDDEN = 8 lies below the 975
+       (ABC's units) that the deepest cone already needs, so ABC maps
+       exactly as without it. A looser target loosens every cone, the
+       +7.3 ps paths included.
+     - high
+     - A target is tried only with a placed trial at SS, judged against
+       1.0's placed margin. HIDDEN stays 8.
+     - Placed trials A0 to A3 (run record ABC delay target): no target kept
+       its margin, none is taken.
+   * - P2
+     - Every macro's ``ce`` is already low when it is idle. A clock gate on
+       an SRAM clock only removes what the fakeram view charges on every
+       edge, which a real memory would not draw.
+     - high
+     - No saving is claimed from gating SRAM clocks, and they stay as in
+       1.0. The power target is on the standard cells.
+     - Power split at TT on ``workload`` before and after (run R2).
+   * - P3
+     - A clock gate on a hit bank would add 30 to 70 ps to its clock at SS
+       and take the worst path (``u_bank1_st2`` ``rd_out`` to
+       ``u_enum.e_c_above``) negative, and hold into the SRAM inputs would
+       lose the same.
+     - high
+     - Covered by P2: SRAM clocks are not gated.
+     - Worst five setup paths at SS at the clock tree stage (clock record of
+       R2).
+   * - P4
+     - Weight copies start during the previous event's walk, AHB
+       read-modify-writes reach the weight memory and the table while the
+       slice is disabled, and the walker probes the next set before the old
+       walk ends. A gate opened only at event boundaries would drop these.
+     - high
+     - Covered by P2. A gate that a later release adds to a macro is enabled
+       by that macro's own ``ce``.
+     - ``workload``, ``ahb_rules`` and ``disable`` on RTL and the routed
+       netlist (sign-off bench and gatesim, R2).
+   * - P5
+     - Release 1.0's commit carries a die-area goal of 24,645 um2 and no
+       locked bench. Under the new limits its release run fails the lock
+       comparison.
+     - medium
+     - The release notes say that 1.0's release run holds against its own
+       commit's limits, and that the new limits apply from 1.1 on.
+     - Release notes, release 1.0.
+   * - P6
+     - Spare scan flip-flops with tied inputs would fail the floorplan and
+       scan check (SE not on ``scan_en``, every scan flip-flop in one
+       chain).
+     - medium
+     - Spares are plain flip-flops and logic, kept out of the chains. The
+       own check finds them by name, counts them and fails on a damaged
+       spare.
+     - ``make check`` and ``make check-broken`` on the placed database, and
+       the floorplan check on the final one (R2).

@@ -12,7 +12,9 @@ Views
 -----
 
 ``make views`` writes every view from the final database into
-``build/oviedo_dss/views/``.
+``build/oviedo_dss/views/``. ``make views-commit`` copies the abstract, the
+timing models and the constraints of a release into ``views/`` of the
+repository. Each of these files names its generator in its first line.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +31,11 @@ Views
      - Signal pins, supply pins on M8 and M9, obstructions on M1 to M6 and
        on M7 outside the reserved bands
    * - Liberty
-     - ``oviedo_dss_func_SS.lib`` and the other five of the modes ``func``
-       and ``shift`` at SS, TT and FF
-     - Timing models written from the routed block, one session for each
-       mode and corner. Their arcs count from the clock pins, so the clock
-       insertion delay is inside them.
+     - ``oviedo_dss_func_SS.lib`` and ``oviedo_dss_func_SS_early.lib``, and
+       the same pair for each other mode (``func``, ``shift``) and corner
+       (SS, TT, FF)
+     - Late and early timing models written from the routed block, one
+       session for each mode and corner (see Timing models below)
    * - Netlist
      - ``oviedo_dss.v``
      - Flat, with the scan flip-flops, the stitched chains and the clock
@@ -47,6 +49,35 @@ Views
      - The port part (clocks, drivers, loads, budgets) and the exceptions
        inside the block. Each pair gives the same commands as the block's
        own constraints of that mode.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each mode and corner has a late and an early model of the cell
+``oviedo_dss``. The late one is what OpenSTA's ``write_timing_model``
+writes, and it holds the latest clock-to-output and input-to-output times.
+The writer keeps one delay per arc, so the early model is a copy whose output
+tables hold the earliest times instead. Both carry the same setup and hold
+checks at the inputs and the same clock tree arcs. The top must read the pair
+of each corner as follows:
+
+.. code-block:: tcl
+
+   read_liberty -max oviedo_dss_func_SS.lib
+   read_liberty -min oviedo_dss_func_SS_early.lib
+
+For example, ``hit_tready`` at SS with 5 fF leaves the slice 640 ps after
+the ``core_clk`` edge at the pin on the late path and 460 ps on the early
+one. A top that reads the late model alone times hold at the receivers of
+the outputs up to 180 ps optimistic.
+
+Every arc counts from the clock pin, so the clock insertion delay is inside
+it. The models are written without derates, so the top applies its own. The
+early tables are the late ones moved by the difference between the earliest
+and the latest arrival at the port, which keeps the load dependence of the
+output buffer. ``make check-views`` times every port against the flat block
+at each corner, through both models, and fails on any slack more than 5 ps
+apart.
 
 Pins
 ----
@@ -329,9 +360,11 @@ Scan
 
 The slice has full scan in 16 chains. Chains 0 to 14 hold the ``core_clk``
 flip-flops and chain 15 the ``fabric_clk`` ones, so no chain mixes the
-domains. The core chains are vertical strips of the die in order from west
-to east, each running south and back north so that both ends lie under the
-north edge. Every scan flip-flop is an ``SDFHx1``, which has only an inverted
+domains. The chains are stitched once the clock tree is built. Each core
+chain takes the registers of a run of leaf nets of the tree, in order from
+west to east, and visits one leaf net after another, running south and back
+north so that both ends lie under the north edge. Only the hops between leaf
+nets cross any clock skew, which keeps the hold buffers off most scan paths. Every scan flip-flop is an ``SDFHx1``, which has only an inverted
 output, so the data inverts at every stage and a chain of odd length inverts
 from ``scan_in`` to ``scan_out``. Every scan port has a buffer inside the
 slice.
@@ -485,6 +518,98 @@ against both clocks, since it must settle at every SE pin and clock gate of
 both domains within one shift cycle. It is not held in this mode, so the
 capture paths are timed at 100 MHz too. Capture at the functional speed is
 not timed.
+
+Spare cells
+-----------
+
+The slice carries spare cells for metal-only ECOs. They are laid out in 115
+groups on a grid of 15 columns and 11 rows over the core, 12.2 um apart
+from west to east and 11.07 um from south to north. A grid point within
+2 um of an SRAM has no group, which leaves 115 of the 165 points. Every
+group holds one cell of each kind below, all LVT, and its cells lie within
+about 3 um of the point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 115
+     - 10.1
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 115
+     - 10.1
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 115
+     - 5.0
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 115
+     - 8.4
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - 115
+     - 13.4
+   * - ``dff``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 115
+     - 33.5
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 115
+     - 5.0
+   * - Total
+     -
+     - 805
+     - 85.5
+
+The 85.5 um2 are about 1% of the standard-cell area of the routed block
+(8,241 um2 in release 1.0). A cell is named ``spare_<row>_<column>_<kind>``,
+with row 0 on the south side and column 0 on the west side, and the group's
+tie net is ``spare_<row>_<column>_low``. The tie cell drives every input of
+its group, the clock and data pins of the flip-flop included, so no spare
+is a clock sink or a timing endpoint. The outputs are left open. The spare
+flip-flop is a plain ``DFFHQNx1`` without scan, so the chains never take it.
+
+The spares are inserted during placement, once the chains are stitched and
+the placement is legal. They are then fixed and marked ``dont_touch``, so
+repair, legalization and filler placement leave them as they are. The
+floorplan and scan check counts them by name and fails when a group is
+incomplete, when a spare input is off its group's tie net, when a spare
+output drives a net, when a spare is not fixed or when a spare pin lies on a
+scan chain net.
+
+Using a spare
+~~~~~~~~~~~~~
+
+An ECO takes the nearest group to the logic that it changes. The group of a
+point (x, y) in um lies at row ``floor((y - 1.35) / 11.07)`` and column
+``floor((x - 1.35) / 12.2)``, and a name query such as
+``[$block findInst spare_5_7_nand2]`` returns the cell. Its location in the
+database is exact, because the grid only gives the starting point.
+
+The ECO first clears ``dont_touch`` on the cell and on its group's tie net,
+because odb refuses to connect or disconnect a pin of either while it is
+set (``ODB-0370``, ``ODB-0372``). It then moves the inputs that it needs
+from the tie net to their functional nets and connects the output. An input
+that the new function does not use stays on the tie net. Only the changed
+nets are rerouted, so the base layers stay as they are. For example, an
+inverter added on a net ``n`` next to the network array at (90, 60) is
+``spare_5_7_inv``, with ``A`` moved from ``spare_5_7_low`` to ``n`` and ``Y``
+on a new net to the load.
+
+A spare flip-flop has no scan and no reset. Its ``CLK`` pin must be joined
+to a leaf net of the clock tree, which shifts that leaf's skew, and the
+register is not reached by the scan chains. A spare that has been used
+drives a net, so the floorplan and scan check reports it. The ECO's own
+sign-off configuration lists the spares that it used in the ``[frozen]``
+table.
 
 Known limits
 ------------

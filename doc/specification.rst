@@ -36,6 +36,13 @@ scan flip-flop has an asynchronous reset. Each ``reset_sync`` asserts at once
 and releases after two edges of its own clock. Datapath registers that need
 no reset have none.
 
+Registers that load less often than every cycle sit behind a ``clock_gate``
+enabled by their own load condition or the reset, and its test enable opens
+it while ``scan_en`` is high. The six counters are clocked only in a cycle in
+which they count. The seed output register is clocked in a cycle with a word,
+in the cycle after it, which clears it, and in reset, so it still reads zero
+in every cycle without a word.
+
 ``hit_tready`` and ``seed_tvalid`` are ANDed with the synchronized core
 reset, which falls as soon as ``core_rst_n`` falls. A handshake can therefore
 not complete in the cycle in which the reset arrives, before any register has

@@ -13,11 +13,12 @@ $(CTS)/$(DESIGN).odb $(ROUTE)/$(DESIGN).odb $(ECO)/$(DESIGN).odb $(FINAL)/final.
 # Clock trees, then repair of the functional and the shift mode in turn, and
 # the functional mode timed again
 $(CTS)/inputs.sha256: $(PLACE)/$(DESIGN).odb FORCE
-	$(call stamp,$(PLACE)/$(DESIGN).odb flow/scripts/cts.tcl flow/scripts/cts_shift.tcl $(STAGE_SCRIPTS),$(DONT_USE_CELLS))
+	$(call stamp,$(PLACE)/$(DESIGN).odb flow/scripts/cts.tcl flow/scripts/scan_common.tcl flow/scripts/scan_reorder.tcl flow/scripts/cts_func.tcl flow/scripts/cts_shift.tcl $(STAGE_SCRIPTS),$(DONT_USE_CELLS))
 
 $(CTS)/$(DESIGN).odb: $(CTS)/inputs.sha256
 	rm -rf $(CTS)/*.odb $(CTS)/reports
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(CTS)/cts.log
+	$(OPENROAD) flow/scripts/cts_func.tcl 2>&1 | tee $(CTS)/cts_func.log
 	$(OPENROAD) flow/scripts/cts_shift.tcl 2>&1 | tee $(CTS)/cts_shift.log
 	STAGE_ODB=$@ STAGE_REPORTS=$(CTS)/reports/final FLOW_MODE=func \
 	  $(OPENROAD) flow/scripts/stage_report.tcl > $(CTS)/report_func.log 2>&1
@@ -68,7 +69,7 @@ signoff: views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) fourstate || status=1; \
-	$(MAKE) scanshift NETLIST=$(FINAL)/$(DESIGN).v SCANSHIFT=$(BUILD)/scanshift_final || status=1; \
+	$(MAKE) scanshift NETLIST=$(FINAL)/$(DESIGN).v CHAIN_LIST=$(CTS)/scan_chains.txt SCANSHIFT=$(BUILD)/scanshift_final || status=1; \
 	CHECK_ODB=$(FINAL)/final.odb $(OPENROAD) tests/check_floorplan.tcl > $(FINAL)/check_floorplan.log 2>&1 || status=1; \
 	tail -1 $(FINAL)/check_floorplan.log; \
 	$(MAKE) check-routing ROUTED_DEF=$(FINAL)/final.def || status=1; \

@@ -9,7 +9,7 @@ RECORDS_SPEF ?= $(BUILD)/final/$(DESIGN).spef
 # so a missing report draws no congestion map.
 CONGESTION_REPORT ?= $(wildcard $(BUILD)/route/reports/congestion_after_repair.rpt)
 
-.PHONY: pictures clock-figures
+.PHONY: pictures clock-figures hold-study
 
 pictures: $(BUILD)/final/final.gds
 	mkdir -p $(RECORDS)
@@ -23,10 +23,18 @@ pictures: $(BUILD)/final/final.gds
 # One session per corner, as for the hand-off views
 clock-figures: $(BUILD)/final/final.gds
 	mkdir -p $(RECORDS)
-	for corner in TT SS; do \
+	for corner in TT SS FF; do \
 	  CLOCK_CORNER=$$corner CLOCK_ODB=$(RECORDS_ODB) CLOCK_SPEF=$(RECORDS_SPEF) \
 	  CLOCK_FIGURES=$(RECORDS)/clock_figures_$$corner.txt \
 	  $(OPENROAD) flow/scripts/clock_figures.tcl > $(RECORDS)/clock_figures_$$corner.log 2>&1 \
 	  || { tail -20 $(RECORDS)/clock_figures_$$corner.log >&2; exit 1; }; \
 	  cat $(RECORDS)/clock_figures_$$corner.txt; \
 	done
+
+# Where the hold buffers of the final database sit
+hold-study: $(BUILD)/final/final.gds
+	mkdir -p $(RECORDS)
+	HOLD_ODB=$(RECORDS_ODB) HOLD_OUT=$(RECORDS)/hold_study.txt \
+	  $(OPENROAD) flow/scripts/hold_study.tcl > $(RECORDS)/hold_study.log 2>&1 \
+	  || { tail -5 $(RECORDS)/hold_study.log >&2; exit 1; }
+	cat $(RECORDS)/hold_study.txt

@@ -38,8 +38,12 @@ Sign-off computes power at the typical corner (TT, 0.7 V, 25 C) on the final
 netlist with extracted parasitics, from the activity of the testbench's
 ``workload`` run (back-to-back events with open windows, one candidate per
 cycle). Run F4 gives 51.2 mW, of which 41.9 mW goes to the eight SRAMs
-(F1: 51.3 and 41.9 mW). The rest is 3.7 mW of clock tree, 3.1 mW of
-registers, 2.4 mW of logic and 1.3 mW of leakage, by sign-off's split.
+(F1: 51.3 and 41.9 mW). The rest, 9.3 mW, is the standard cells: 3.7 mW
+of clock tree, 3.1 mW of registers and 2.4 mW of logic by sign-off's split,
+each with its own leakage. Leakage over the whole block is 1.3 mW, of which
+1.03 mW is the SRAM views' and 0.23 mW the standard cells', so it is not
+added to the groups a second time. An earlier version of this paragraph did
+add it, and its parts summed to 52.4 mW.
 
 The SRAM share has two parts:
 

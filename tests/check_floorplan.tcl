@@ -386,6 +386,7 @@ proc first_stage {inst domain} {
 }
 
 set scan_flops {}
+set chain_nets [dict create]
 set stitched 0
 set bad_enable 0
 foreach inst [$block getInsts] {
@@ -411,6 +412,7 @@ if {!$stitched} {
     set order {}
     set ended 0
     while {$net ne "NULL" && [llength $order] <= [llength $scan_flops]} {
+      dict set chain_nets $net 1
       set next ""
       foreach sink [sinks $net] {
         if {[$sink getName] eq "scan_out\[$chain\]"} {
@@ -440,6 +442,109 @@ if {!$stitched} {
   }
   result $once "every scan flip-flop is in exactly one chain"
 }
+
+# Spare cells
+# Each group is a TIELOx1 that ties every input of one cell of each kind,
+# clock and data of the flip-flop included. Outputs stay open until an ECO
+# takes a spare. Only the spares may be plain flip-flops, so they are found
+# by name and held apart from the scan figures above.
+set spare_masters {
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2  NOR2x1_ASAP7_75t_L
+  inv   INVx1_ASAP7_75t_L
+  buf   BUFx2_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L
+  dff   DFFHQNx1_ASAP7_75t_L
+  tie   TIELOx1_ASAP7_75t_L
+}
+set groups [dict create]
+set kinds [dict create]
+set spare_area 0.0
+set cell_area 0.0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match TAPCELL* $master_name]} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^spare_([0-9]+)_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> row column kind]} {
+    dict lappend groups "$row $column" $inst
+    dict incr kinds $kind
+    set spare_area [expr {$spare_area + $area}]
+  } elseif {[regexp {^DFF[HL]QN} $master_name]} {
+    incr plain_flops
+  }
+}
+set spare_count [tcl::mathop::+ 0 {*}[dict values $kinds]]
+set spare_share [expr {100.0 * $spare_area / $cell_area}]
+result [expr {[dict size $groups] > 0 && $spare_share >= 0.8 && $spare_share <= 1.5}] [format \
+  "%d spare groups, %d cells, %.1f um2, %.2f%% of the standard-cell area (0.8 to 1.5)" \
+  [dict size $groups] $spare_count $spare_area $spare_share]
+puts "      spares by kind: [join [lmap {kind count} [lsort -stride 2 $kinds] {format "%s %d" $kind $count}] ", "]"
+result [expr {$plain_flops == 0}] "$plain_flops plain flip-flops outside the spares"
+
+set incomplete 0
+set untied 0
+set driving 0
+set loose 0
+set on_chain 0
+dict for {key members} $groups {
+  set found [dict create]
+  set tie_net "NULL"
+  foreach inst $members {
+    regexp {_([a-z0-9]+)$} [$inst getName] -> kind
+    if {![dict exists $spare_masters $kind] || [dict exists $found $kind] ||
+        [[$inst getMaster] getName] ne [dict get $spare_masters $kind]} {
+      incr incomplete
+      continue
+    }
+    dict set found $kind $inst
+    if {$kind eq "tie"} {
+      set tie_net [[$inst findITerm L] getNet]
+    }
+  }
+  if {[dict size $found] != [dict size $spare_masters]} {
+    incr incomplete
+  }
+
+  # The tie net holds the tie cell and its own group's inputs, nothing else
+  if {$tie_net eq "NULL" || [llength [$tie_net getBTerms]] > 0} {
+    incr untied
+  } else {
+    foreach iterm [$tie_net getITerms] {
+      if {[lsearch -exact $members [$iterm getInst]] < 0} {
+        incr untied
+      }
+    }
+  }
+
+  foreach inst $members {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      incr loose
+    }
+    set tie_cell [string match *_tie [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $chain_nets $net]} {
+        incr on_chain
+      }
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || $net ne $tie_net} {
+          incr untied
+        }
+      } elseif {!$tie_cell && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr driving
+      }
+    }
+  }
+}
+result [expr {$incomplete == 0}] "$incomplete spare groups without exactly one cell of each kind"
+result [expr {$untied == 0}] "$untied spare inputs not on their group's tie cell alone"
+result [expr {$driving == 0}] "$driving spare outputs that drive a net"
+result [expr {$loose == 0}] "$loose spare cells not fixed"
+result [expr {$on_chain == 0}] "$on_chain spare pins on a scan chain net"
 
 puts [expr {$failures ? "FAILED: $failures checks" : "All floorplan and scan checks passed"}]
 exit [expr {$failures ? 1 : 0}]

@@ -1,9 +1,10 @@
-# Timing model of oviedo_dss against the flat block, one corner and mode
+# Timing models of oviedo_dss against the flat block, one corner and mode
 # openroad runs this file on the flat block, and the same file then runs in
-# sta on a wrapper that holds the model alone.
+# sta on a wrapper that holds the late and the early model alone.
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set model $::env(CHECK_LIBERTY)
+set early_model $::env(CHECK_EARLY_LIBERTY)
 set work $::env(CHECK_DIR)
 
 # Tolerance
@@ -67,9 +68,11 @@ proc read_table {path} {
   return $table
 }
 
-# Model in a wrapper (sta)
+# Models in a wrapper (sta)
+# Min paths and hold checks take the early model's arcs, as at the top.
 if {[info commands ord::get_db] eq ""} {
-  read_liberty $model
+  read_liberty -max $model
+  read_liberty -min $early_model
   read_verilog $work/wrapper.v
   link_design oviedo_dss_wrapper
   read_sdc constraints/handoff/model_$mode.sdc
@@ -144,46 +147,35 @@ proc check {} {
     error "the flat block and the model were not timed on the same ports"
   }
   set errors {}
-  set compared 0
-  set worst 0.0
-  set worst_key ""
-  set early 0.0
-  set early_key ""
+  set compared [dict create max 0 min 0]
+  set worst [dict create max 0.0 min 0.0]
+  set worst_key [dict create max "" min ""]
   dict for {key slack} $flat {
     set other [dict get $modelled $key]
     if {$slack eq "none" && $other eq "none"} continue
-
-    # The model holds one delay per output arc, the late one, so early
-    # output times are reported but not compared.
-    lassign $key clock kind name edge delay
-    if {$kind ne "input" && $delay eq "min"} {
-      if {$slack ne "none" && $other ne "none" && abs($slack - $other) > $early} {
-        set early [expr {abs($slack - $other)}]
-        set early_key $key
-      }
-      continue
-    }
     if {$slack eq "none" || $other eq "none"} {
       lappend errors "[join $key] flat $slack, model $other"
       continue
     }
-    incr compared
+    set delay [lindex $key 4]
+    dict incr compared $delay
     set difference [expr {abs($slack - $other)}]
-    if {$difference > $worst} {
-      set worst $difference
-      set worst_key $key
+    if {$difference > [dict get $worst $delay]} {
+      dict set worst $delay $difference
+      dict set worst_key $delay $key
     }
     if {$difference > $tolerance} {
       lappend errors [format "%s flat %.2f ps, model %.2f ps" [join $key] $slack $other]
     }
   }
-  if {!$compared} {
-    error "no port path was timed"
-  }
 
-  puts [format "      %s %s: %d port slacks compared, worst difference %.2f ps (%s), tolerance %.1f ps" \
-    $mode $corner $compared $worst [join $worst_key] $tolerance]
-  puts [format "      early output times not compared: model differs by up to %.2f ps (%s)" $early [join $early_key]]
+  foreach {delay timing} {max late min early} {
+    if {![dict get $compared $delay]} {
+      error "no $delay port path was timed"
+    }
+    puts [format "      %s %s %s: %d port slacks compared, worst difference %.2f ps (%s), tolerance %.1f ps" \
+      $mode $corner $timing [dict get $compared $delay] [dict get $worst $delay] [join [dict get $worst_key $delay]] $tolerance]
+  }
   foreach error [lrange $errors 0 39] {
     puts "FAIL  $error"
   }

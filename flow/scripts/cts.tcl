@@ -32,28 +32,100 @@ foreach inst [$block getInsts] {
 }
 
 # Clock trees
-# Leaf clusters of at most 20 sinks within 40 um, driven by BUFx12f, keep the
-# clock pin slew far below the 60 ps limit at the typical corner even with
-# M5 wires. The same cell drives the levels above, so every level has the same
-# delay at each corner and the skew tracks across corners. BUFx16f at the root
-# drives the long trunk from the north edge. LVT is the primary flavour and is
-# used for every clock buffer, to keep the SLVT share for data paths.
+# Every level is BUFx10, a plain buffer. On the 1.0 placement and the
+# workload's activity it took the clock network from 3.80 to 2.95 mW at TT
+# against BUFx12f with BUFx16f roots, for about 15 ps more insertion at SS.
+# Leaf clusters of at most 20 sinks within 40 um keep the clock pin slew near
+# 50 ps at SS. A buffer every 80 um of trunk is enough on M5 and saved
+# another 12 ps and some power over the builder's own spacing. LVT is the
+# primary flavour and is used for every clock buffer, to keep the SLVT share
+# for data paths.
 #
 # The builder's dummy loads would be SLVT inverters, for which it finds no
 # master (CTS-0118), so it places none. Non-default rules stay off, because
 # repair after the tree can stop on them (ODB-0445).
-set clock_buffer BUFx12f_ASAP7_75t_L
-set root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffer BUFx10_ASAP7_75t_L
 
 clock_tree_synthesis \
   -buf_list $clock_buffer \
-  -root_buf $root_buffer \
+  -root_buf $clock_buffer \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
+  -distance_between_buffers 80 \
   -repair_clock_nets \
   -dont_use_dummy_load \
   -apply_ndr none
+
+# Trunk
+# The first three levels below core_clk carry every register's clock, so
+# BUFx16f there takes about 11 ps off every latency for 0.04 mW.
+set trunk_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set nets [list [$block findNet core_clk]]
+for {set level 1} {$level <= 3} {incr level} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      $inst swapMaster $trunk_buffer
+      lappend next [[$inst findITerm Y] getNet]
+    }
+  }
+  set nets $next
+}
+
+# Leaf buffers
+# A leaf buffer drives at most 20 registers within 40 um, which BUFx8 does
+# with the clock pin slew well under the limit, for less power than BUFx10.
+# Every leaf changes alike, so the skew between leaves stays.
+set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set leaves 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx10_ASAP7_75t_L"} continue
+  set registers_only 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+  }
+  if {$registers_only} {
+    $inst swapMaster $leaf_buffer
+    incr leaves
+  }
+}
+puts "$leaves leaf buffers resized to BUFx8"
+
+# Builder's delay buffers
+# The builder delays the early clock gates with delay buffers of the tree's
+# cell. Each of those drives one to four gates, where a BUFx2 gives about the
+# same delay for a quarter of the power, and the gated-branch step below
+# evens out what is left. The chain at the root of the ungated registers
+# drives the whole register tree and keeps its cells.
+proc feeds_gates_only {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match delaybuf_* [$load getName]]} {
+      if {![feeds_gates_only $load]} {
+        return 0
+      }
+    } elseif {![string match ICG* [[$load getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set resized 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && [feeds_gates_only $inst]} {
+    $inst swapMaster $delay_cell
+    incr resized
+  }
+}
+puts "$resized delay buffers of the builder resized to BUFx2"
 
 # SRAMs onto the register tree
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
@@ -210,35 +282,8 @@ foreach inst $gates {
 puts [format "Ungated registers at %.1f ps; %d delay buffers before %d clock gates" \
   [expr {$target * 1e12}] $delay_count [llength $gates]]
 
-# Propagated clocks
-# The SDC is read again, so that the port delays count from the registers'
-# mean arrival on the built tree.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-estimate_parasitics -placement
+source flow/scripts/scan_reorder.tcl
 
-sta::redirect_file_begin $reports/tree.rpt
-report_clock_tree
-report_clock_skew -setup
-report_clock_skew -hold
-report_corners
-sta::redirect_file_end
-
-# Setup and hold at SS, TT and FF
-# The shift mode is repaired next, in a session of its own. Hold is repaired
-# with 5 ps over the SDC's uncertainty. A 10 ps margin took 5,969 hold buffers
-# here against a 59.9 ps skew at SS, and global route and the ECO stage repair
-# hold again on better parasitics.
-repair_design
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
-
-# Legalization
-detailed_placement
-check_placement -verbose
-
-# Reports at every corner
-estimate_parasitics -placement
-report_stage $reports
-
-write_db build/oviedo_dss/cts/func.odb
+# Repair runs in a session of its own. After the chains are rewired here,
+# repair_design stopped on a stale pin of the timing graph.
+write_db build/oviedo_dss/cts/tree.odb

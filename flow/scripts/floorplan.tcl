@@ -32,6 +32,12 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# Release 1.0's core is the largest that the die-area goal allows. The clock
+# gates of the counters and the seed register moved ABC's mapping of the whole
+# slice by 0.4%, which would add a row and seven sites, so the core stays at
+# 1.0's and starts at 52.2%.
+set core_width [expr {min($core_width, 183.06)}]
+set core_height [expr {min($core_height, 121.77)}]
 puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 

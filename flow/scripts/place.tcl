@@ -70,6 +70,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # Legalization
 detailed_placement
 optimize_mirroring
+source flow/scripts/spares.tcl
 check_placement -verbose
 global_connect
 
