@@ -38,10 +38,12 @@ foreach inst [$block getInsts] {
 # Global routing is rebuilt in incremental mode, so that the repairs see
 # routed parasitics and the router keeps the wires of untouched nets. The
 # margins are small, because the session reads the extracted parasitics at
-# every corner as sign-off does, and only the rerouted nets move again.
+# every corner as sign-off does, and only the rerouted nets move again. Setup
+# is repaired up to 10 ps, since the functional mode must keep release 1.0's
+# +7.3 ps at SS and sign-off agrees with this session to 0.1 ps there.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 3 -verbose
 
 # Legalization of the new and resized cells only
