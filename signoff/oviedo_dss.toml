@@ -79,3 +79,16 @@ reason = "address, direction and write data are held while the request is high, 
 scheme = "qualified"
 from = ["u_ahb_bridge.core_rdata", "u_ahb_bridge.core_error"]
 reason = "read data and error bit are held while the acknowledge is high, and the fabric side takes them only after it has seen the synchronized acknowledge"
+
+# Hand-off views of the release, committed by make views-commit
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/oviedo_dss/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/oviedo_dss/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/oviedo_dss/views/*.sdc"
