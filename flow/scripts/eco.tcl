@@ -34,6 +34,43 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Port registers far from the mean
+# The port budgets count from the registers' mean arrival, and sign-off holds
+# every register on a port path to within 41.7 ps of it at SS. The first and
+# last flip-flop of each chain sit on the paths of scan_in and scan_out, and
+# since the chains follow the tree they lie wherever their leaf nets put them.
+# A port register more than 35 ps late gets its leaf buffer and the buffer
+# above it resized to BUFx16f, which takes several ps off each level.
+if {$mode eq "func"} {
+  set clock_latency [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set times {}
+  dict for {pin corners} $clock_latency {
+    lappend times [dict get $corners SS]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set at_ports [port_registers]
+  set fast_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set resized_clock {}
+  dict for {pin corners} $clock_latency {
+    set name [sta::get_full_name $pin]
+    set late [expr {[dict get $corners SS] - $mean}]
+    if {$late <= 35e-12 || ![dict exists $at_ports [string range $name 0 [string last / $name]-1]]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set buffer [$driver getInst]
+      if {[[$buffer getMaster] getName] ne [$fast_buffer getName]} {
+        $buffer swapMaster $fast_buffer
+        dict set resized_clock [$buffer getName] 1
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+    puts [format "Port register %s %.1f ps after the mean at SS" $name [expr {$late * 1e12}]]
+  }
+  puts "[dict size $resized_clock] clock buffers resized for late port registers"
+}
+
 # Repairs
 # Global routing is rebuilt in incremental mode, so that the repairs see
 # routed parasitics and the router keeps the wires of untouched nets. The
