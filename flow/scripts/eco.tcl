@@ -44,16 +44,16 @@ foreach inst [$block getInsts] {
 if {$mode eq "func"} {
   set clock_latency [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
   set times {}
-  dict for {pin corners} $clock_latency {
-    lappend times [dict get $corners SS]
+  dict for {pin pin_corners} $clock_latency {
+    lappend times [dict get $pin_corners SS]
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set at_ports [port_registers]
   set fast_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
   set resized_clock {}
-  dict for {pin corners} $clock_latency {
+  dict for {pin pin_corners} $clock_latency {
     set name [sta::get_full_name $pin]
-    set late [expr {[dict get $corners SS] - $mean}]
+    set late [expr {[dict get $pin_corners SS] - $mean}]
     if {$late <= 35e-12 || ![dict exists $at_ports [string range $name 0 [string last / $name]-1]]} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
     for {set level 0} {$level < 2} {incr level} {
