@@ -95,9 +95,97 @@ Release 1.1
 The chains are reordered once the tree is built
 (``flow/scripts/scan_reorder.tcl``). Each chain keeps its length, its ports
 and its clock domain, and visits the registers of one leaf net after
-another, so only the hops between leaf nets cross any skew. On the 1.0
-placement this left 579 such hops in place of 4,297, and the clock tree
-stage placed 1,258 hold buffers in ``func`` in place of 3,723. The
-flip-flop's scan output stays on whatever net fed its old successor, so a
-buffer that placement put between a critical QN and its scan load is kept.
-Scan wire grew from 16.0 mm to 22.0 mm, and 134 hops are longer than 20 um.
+another, so only the hops between leaf nets cross any skew. A flip-flop's
+scan output stays on whatever net fed its old successor, so a buffer that
+placement put between a critical QN and its scan load is kept, and the wire
+buffers that led from a scan input buffer to the old first flip-flop, now
+idle, are removed. On 1.0's placement this left 579 hops between leaf nets
+in place of 4,297 and cut the tree stage's ``func`` hold repair from 3,723
+to 1,258 buffers. Scan wire grew from 16.0 to 22.0 mm (134 hops longer than
+20 um), which costs nothing measurable in power. In run R2 the chains cross
+leaf nets 605 times.
+
+The other causes were left as they are. The SRAM inputs already took few
+buffers, and the hold margins of each stage (5 ps at the tree and at global
+route, 3 ps at the ECO stage) rest on the correlation of flow and sign-off,
+which the closure record of R2 gives.
+
+Counted in each database of run R2 (RSZ-0032 undercounts the ECO rounds, so
+the databases are counted instead):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Mode
+     - 1.0 (F4)
+     - 1.1 (R2)
+   * - Clock tree
+     - ``func``
+     - 3,723
+     - 1,010
+   * - Clock tree
+     - ``shift``
+     - 217
+     - 46
+   * - Global route
+     - ``func``
+     - 243
+     - 132
+   * - ECO
+     - ``func``
+     - 190
+     - 48
+   * - ECO
+     - ``shift``
+     - 2
+     - 4
+   * - Total
+     -
+     - 4,375
+     - 1,240
+
+By driver and the pin fed, on R2's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Pin fed
+     - 1.0 (F4)
+     - 1.1 (R2)
+   * - flip-flop QN
+     - flip-flop SI (scan)
+     - 3,144
+     - 308
+   * - flip-flop QN
+     - logic input
+     - 931
+     - 615
+   * - input port
+     - logic input
+     - 74
+     - 118
+   * - logic
+     - flip-flop D
+     - 96
+     - 86
+   * - logic
+     - logic input
+     - 83
+     - 69
+   * - logic
+     - SRAM ``wd_in`` and ``addr_in``
+     - 39
+     - 37
+   * - logic
+     - flip-flop SI (scan)
+     - 8
+     - 7
+
+By unit of the pins fed in R2: ``u_weights`` 307, ``u_hidden`` 177,
+``u_extrap`` 155, ``u_output`` 99, ``u_features`` 91, ``u_ingest`` 78,
+``u_csr`` 57, ``u_enum`` 54, ``u_store`` 30, ``u_ahb_bridge`` 4, ``u_seed`` 1,
+and 187 behind unnamed logic. 828 chains hold one buffer, 118 two, 40 three,
+10 four, 2 five and 1 six. The counts come from ``make hold-study`` on R2's
+final database.
