@@ -8,6 +8,12 @@ words leave on the east edge, and the AHB port, scan, clocks and resets are
 on the north edge. This document gives what the processor's top level needs
 to place, connect, power and time it, and to test it.
 
+Release 1.1 keeps the outline, the pins and their order, the reserved M7
+bands and the supply grid of release 1.0, so a top built around 1.0 places
+1.1 unchanged. What changed for the top is the timing of the clock pins
+(section Insertion delay), the early Liberty models (section Timing models)
+and the spare cells (section Spare cells).
+
 Views
 -----
 
@@ -191,7 +197,7 @@ the registers of the blocks on the other side of the ports (the cluster
 decoder for the hit stream, the strip matcher for the seed stream, the fabric
 for the AHB port). For example, if the decoder's registers see ``core_clk``
 at 500 ps at SS, the slice's ``core_clk`` pin must see it at 500 ps minus the
-slice's mean insertion delay at SS, which gives 500 - 312.5 = 187.5 ps with
+slice's mean insertion delay at SS, which gives 500 - 334.8 = 165.2 ps with
 the figures below.
 
 .. list-table:: Clock latency from the clock pin to the register clock pins, ps
@@ -206,55 +212,55 @@ the figures below.
      - SRAM clock pins, mean
    * - ``core_clk``
      - SS
-     - 312.5
-     - 285.5
-     - 342.1
-     - 23.0
-     - 322.7
+     - 334.8
+     - 299.5
+     - 383.8
+     - 35.1
+     - 353.8
    * - ``core_clk``
      - TT
-     - 236.3
-     - 214.4
-     - 260.7
-     - 19.1
-     - 245.6
+     - 249.0
+     - 222.7
+     - 289.2
+     - 26.1
+     - 262.4
    * - ``core_clk``
      - FF
-     - 194.3
-     - 175.2
-     - 216.3
-     - 17.4
-     -
+     - 200.6
+     - 179.4
+     - 235.5
+     - -
+     - 211.2
    * - ``fabric_clk``
      - SS
-     - 88.7
-     - 83.6
-     - 92.4
-     - 5.1
-     -
+     - 94.4
+     - 90.2
+     - 99.2
+     - 4.8
+     - -
    * - ``fabric_clk``
      - TT
-     - 66.0
-     - 61.5
-     - 69.2
-     - 4.4
-     -
+     - 69.0
+     - 65.5
+     - 73.0
+     - 4.0
+     - -
    * - ``fabric_clk``
      - FF
-     - 53.7
-     - 49.5
-     - 56.8
-     - 4.2
-     -
+     - 54.6
+     - 51.6
+     - 58.2
+     - 3.6
+     - -
 
-The figures are those of run F4's final database with its extracted SPEF,
-from the ECO stage's clock report. The SRAM column comes from
-``flow/scripts/clock_figures.tcl`` on the routed database of the same run,
-since the ECO stage changes no clock net.
+The figures are those of run R2's final database (release 1.1) with its
+extracted SPEF: latencies from ``make clock-figures`` and the port-register
+column from the ECO stage's clock report. The FF port-register figure was
+not reported.
 
 Latency is the arrival midway between the early and the late path, so the
 5% derate drops out. The mean leaves out the SRAMs, as the port budgets do.
-The worst clock pin slew is 57.8 ps at TT, against a limit of 60 ps.
+The worst clock pin slew is 46.8 ps at TT, against a limit of 60 ps.
 
 Port timing
 -----------
@@ -382,100 +388,102 @@ slice.
      - ``core_clk``
      - 410
      - true
-     - ``u_csr.counter\[7\]$_SDFFE_PN0P_``
-     - ``u_csr.counter\[103\]$_SDFFE_PN0P_``
+     - ``u_enum.last2\[2\]$_DFFE_PP_``
+     - ``u_ingest.done_n1\[5\]$_SDFFCE_PN0P_``
    * - 1
      - ``core_clk``
      - 410
      - true
-     - ``u_hidden.neuron\[2\].u_neuron.weights\[12\]$_DFF_P_``
-     - ``u_hidden.neuron\[2\].u_neuron.weights\[14\]$_DFF_P_``
+     - ``u_enum.last2\[5\]$_DFFE_PP_``
+     - ``u_enum.rd_addr2\[0\]$_DFFE_PP_``
    * - 2
      - ``core_clk``
      - 410
      - true
-     - ``u_features.feature_copy\[1\].copy_q\[14\]$_DFF_P_``
-     - ``u_features.feature_copy\[1\].copy_q\[9\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.products\[1\]\[12\]$_DFF_P_``
+     - ``u_weights.shadow_word\[1\].word1\[111\]$_DFF_P_``
    * - 3
      - ``core_clk``
      - 411
      - inverted
-     - ``u_features.feature_copy\[1\].copy_q\[8\]$_DFF_P_``
      - ``u_hidden.neuron\[3\].u_neuron.products\[3\]\[9\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.bias\[11\]$_DFF_P_``
    * - 4
      - ``core_clk``
      - 410
      - true
-     - ``u_hidden.neuron\[3\].u_neuron.products\[4\]\[15\]$_DFF_P_``
-     - ``u_hidden.neuron\[3\].u_neuron.products\[4\]\[13\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.products\[3\]\[6\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.weights\[32\]$_DFF_P_``
    * - 5
      - ``core_clk``
      - 410
      - true
-     - ``u_hidden.neuron\[3\].u_neuron.products\[4\]\[7\]$_DFF_P_``
-     - ``u_hidden.neuron\[3\].u_neuron.products\[4\]\[12\]$_DFF_P_``
+     - ``u_hidden.neuron\[2\].u_neuron.products\[3\]\[2\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.products\[4\]\[14\]$_DFF_P_``
    * - 6
      - ``core_clk``
      - 410
      - true
-     - ``u_hidden.neuron\[3\].u_neuron.weights\[36\]$_DFF_P_``
-     - ``u_hidden.neuron\[2\].u_neuron.products\[4\]\[10\]$_DFF_P_``
+     - ``u_features.feature_copy\[1\].copy_q\[36\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.weights\[39\]$_DFF_P_``
    * - 7
      - ``core_clk``
      - 411
      - inverted
-     - ``u_hidden.neuron\[3\].u_neuron.products\[5\]\[15\]$_DFF_P_``
-     - ``u_hidden.neuron\[3\].u_neuron.products\[5\]\[6\]$_DFF_P_``
+     - ``u_weights.shadow_word\[0\].word1\[183\]$_DFF_P_``
+     - ``u_ahb_bridge.u_request_sync.q$_DFF_P_``
    * - 8
      - ``core_clk``
      - 410
      - true
-     - ``u_csr.tmem_req$_SDFF_PN0_``
-     - ``u_features.feature_copy\[3\].copy_q\[34\]$_DFF_P_``
+     - ``u_extrap.mem_state\[1\]$_SDFFE_PN0P_``
+     - ``u_hidden.neuron\[7\].u_neuron.weights\[25\]$_DFF_P_``
    * - 9
      - ``core_clk``
      - 410
      - true
-     - ``u_hidden.neuron\[7\].u_neuron.products\[4\]\[14\]$_DFF_P_``
-     - ``u_hidden.neuron\[7\].u_neuron.products\[4\]\[1\]$_DFF_P_``
+     - ``u_hidden.neuron\[4\].u_neuron.bias\[15\]$_DFF_P_``
+     - ``u_hidden.neuron\[4\].u_neuron.products\[2\]\[2\]$_DFF_P_``
    * - 10
      - ``core_clk``
      - 410
      - true
-     - ``u_hidden.neuron\[3\].u_neuron.products\[5\]\[13\]$_DFF_P_``
-     - ``u_hidden.neuron\[3\].u_neuron.products\[5\]\[14\]$_DFF_P_``
+     - ``u_hidden.neuron\[2\].u_neuron.shift\[3\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.sum\[0\]$_DFF_P_``
    * - 11
      - ``core_clk``
      - 411
      - inverted
-     - ``u_hidden.neuron\[3\].u_neuron.shift\[2\]$_DFF_P_``
-     - ``u_hidden.neuron\[3\].u_neuron.shift\[3\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.products\[5\]\[12\]$_DFF_P_``
+     - ``u_hidden.neuron\[3\].u_neuron.weights\[46\]$_DFF_P_``
    * - 12
      - ``core_clk``
      - 410
      - true
-     - ``u_hidden.neuron\[4\].u_neuron.weights\[27\]$_DFF_P_``
-     - ``u_hidden.neuron\[2\].u_neuron.products\[5\]\[11\]$_DFF_P_``
+     - ``u_hidden.neuron\[2\].u_neuron.weights\[46\]$_DFF_P_``
+     - ``u_weights.shadow_word\[0\].word0\[191\]$_DFF_P_``
    * - 13
      - ``core_clk``
      - 410
      - true
-     - ``u_hidden.neuron\[4\].u_neuron.products\[3\]\[13\]$_DFF_P_``
-     - ``u_hidden.neuron\[4\].u_neuron.products\[3\]\[9\]$_DFF_P_``
+     - ``u_hidden.neuron\[4\].u_neuron.weights\[27\]$_DFF_P_``
+     - ``u_hidden.neuron\[4\].u_neuron.products\[5\]\[11\]$_DFF_P_``
    * - 14
      - ``core_clk``
      - 411
      - inverted
-     - ``u_hidden.neuron\[4\].u_neuron.products\[4\]\[15\]$_DFF_P_``
-     - ``u_hidden.neuron\[4\].u_neuron.sum\[2\]$_DFF_P_``
+     - ``u_hidden.neuron\[4\].u_neuron.sum\[8\]$_DFF_P_``
+     - ``u_hidden.neuron\[4\].u_neuron.sum\[19\]$_DFF_P_``
    * - 15
      - ``fabric_clk``
      - 106
      - true
-     - ``u_ahb_bridge.capture_addr\[8\]$_DFFE_PP_``
-     - ``u_ahb_bridge.capture_addr\[14\]$_DFFE_PP_``
+     - ``u_ahb_bridge.hrdata\[1\]$_SDFF_PP0_``
+     - ``u_ahb_bridge.hrdata\[12\]$_SDFF_PP0_``
 
-The names are those of the netlist. Three first stages of synchronizers were
+The names are those of the netlist, and the table comes from
+``flow/scripts/chain_table.py`` on run R2's chain list
+(``build/oviedo_dss/cts/scan_chains.txt``). Three first stages of synchronizers were
 moved off the chain ends, so that no chain ends on one.
 
 Flip-flops outside the chains
@@ -499,14 +507,14 @@ These four get a known state only from their resets. Before shifting, both
 resets are asserted for a few cycles with the clocks running and then held
 high for the whole test, so that the synchronized resets stay constant. The
 other flip-flops have synchronous resets, which act through D and are
-deselected while ``scan_en`` is high. The 89 clock gates (``ICGx1``) take
+deselected while ``scan_en`` is high. The 96 clock gates (``ICGx1``) take
 ``scan_en`` on their test enable and pass the clock throughout the shift.
 
 Scan enable and shift timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scan_en`` drives 6,349 pins, the SE pins of the 6,260 scan flip-flops and
-the test enables of the 89 clock gates, through a buffer tree built from the
+the test enables of the 96 clock gates, through a buffer tree built from the
 pin locations. A ``BUFx16f`` root under the north edge, near the
 ``scan_en`` pin, drives two ``BUFx12f`` trunks, which drive 16 ``BUFx8`` branches, which
 drive 256 ``BUFx4f`` leaves of at most 32 pins each.
@@ -623,12 +631,12 @@ Known limits
 * Three mutants survive the testbench, each explained in the verification
   notes (OVIEDO-DSS verification, Mutants). None changes a result at the
   ports that the interface specifies.
-* Release 1.0 (run R1, a clean build of run F4's design and flow) passes
-  every applicable check of the sign-off command with the release bars and
-  no open item (OVIEDO-DSS release 1.0, section Sign-off). The figures in
-  this document are F4's, which R1 repeats to within 0.5 ps. Setup margin at SS is +7.3 ps and hold margin at FF
-  +1.8 ps, and the worst clock pin has 2.2 ps of slew margin at TT, so a top
-  that adds wire or load at the block's ports should time it flat.
+* Release 1.1 (run R2, commit 78ae1d9) passes every applicable check of the
+  sign-off command with the release bars and no open item (OVIEDO-DSS
+  releases, release 1.1, section Sign-off). The figures in this document
+  are R2's unless they name another run. Setup margin at SS is +10.3 ps and
+  hold margin at FF +2.9 ps, so a top that adds wire or load at the block's
+  ports should time it flat.
 
 Pin positions
 -------------

@@ -1,5 +1,205 @@
-OVIEDO-DSS release 1.0
-======================
+OVIEDO-DSS releases
+===================
+
+Two releases of the seeder slice exist. Release 1.1 is the current one. It
+has the function, ports, clocks, modes, outline and pins of release 1.0 and
+takes back clock power and hold buffers that 1.0 spent, with spare cells for
+later metal-only ECOs. Release 1.0 stays buildable from its own commit.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 78ae1d9. Its design and flow are those of commit
+5e19319, commit cec4806 adds the views of run R2 and 78ae1d9 the
+``runs/signoff.csv`` that R2 recorded. Later commits add records and
+documents only.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+* Scan chains follow the clock tree. 1.0 stitched them by location before the
+  tree existed, and 3,144 of its 4,375 hold buffers sat on QN-to-SI hops
+  between leaf nets. The chains are now reordered after the tree, so that
+  each visits one leaf net after another (``runs/hold_study.rst``).
+* The clock tree is built for power. ``BUFx10`` replaces ``BUFx12f`` with
+  ``BUFx16f`` roots, the first three levels are ``BUFx16f``, the leaves
+  ``BUFx8``, and the builder's delay buffers in front of clock gates
+  ``BUFx2`` (``runs/clocks.rst``).
+* The six counters and the seed output register sit behind clock gates
+  (96 gates in place of 89). Their function and every cycle at the ports are
+  unchanged. The gates moved ABC's mapping of the whole slice by 0.4%, so the
+  floorplan holds release 1.0's core, now at 52.2% starting utilization.
+* 115 groups of spare cells (805 cells, 85.5 um2, 1.0% of the standard-cell
+  area) lie on a grid over the core, tied and outside the chains
+  (integration notes, section Spare cells).
+* The ECO stage repairs setup up to a 10 ps margin and resizes the clock
+  buffers above a port register that lies more than 35 ps after the mean.
+* The Liberty models come as a late and an early library per mode and
+  corner, both checked against flat timing.
+* The abstract, the Liberty models and the hand-off SDCs are committed in
+  ``views/``, and ``[[rebuilt]]`` holds them to the build.
+* A delay target for ABC was tried in three placed trials and not taken,
+  since each lost placed margin at SS (``runs/abc_trial.rst``).
+
+Figures
+~~~~~~~
+
+Both columns are sign-off's figures of the clean-clone runs R1 (1.0) and R2
+(1.1), except where the row names an own check or record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (R1)
+     - 1.1 (R2)
+   * - Setup ``func`` SS / TT / FF (ps)
+     - +7.3 / +157.8 / +227.1
+     - +10.3 / +162.6 / +224.1
+   * - Setup ``shift`` SS / TT / FF (ps)
+     - +110.3 / +326.5 / +445.6
+     - +70.5 / +291.9 / +410.9
+   * - Hold SS / TT / FF, both modes (ps)
+     - +4.0 / +5.6 / +1.8
+     - +13.5 / +7.2 / +2.9
+   * - Hold buffers (``make hold-study``)
+     - 4,375
+     - 1,240
+   * - Placed cells without taps
+     - 62,009
+     - 59,966, of them 805 spares (59,161 without)
+   * - Synthesized cells
+     - 57,011
+     - 57,395
+   * - Clock gates
+     - 89
+     - 96
+   * - Clock tree cells, gates included (``make clock-figures``)
+     - 1,032
+     - 1,020
+   * - Core clock latency at SS, mean (spread)
+     - 312.5 (56.6) ps
+     - 334.8 (84.2) ps
+   * - Worst clock pin slew at TT (limit 60 ps)
+     - 57.8 ps
+     - 46.8 ps
+   * - Standard-cell power at TT on ``workload``
+     - 9.30 mW
+     - 7.71 mW
+   * - of it clock tree, registers, logic
+     - 3.75, 3.14, 2.41 mW
+     - 2.63, 2.74, 2.34 mW
+   * - SRAM power (estimate)
+     - 41.89 mW
+     - 41.89 mW
+   * - Total power (estimate)
+     - 51.19 mW
+     - 49.60 mW
+   * - IR drop VDD / VSS (estimate)
+     - 2.45% / 2.52%
+     - 2.43% / 2.50%
+   * - SLVT share (``make check``)
+     - 18.7%
+     - 18.5%
+   * - Starting utilization (``make check``)
+     - 51.6%
+     - 51.8%
+   * - Die
+     - 185.76 x 124.47 um = 23,122 um2
+     - the same
+   * - Latency, throughput
+     - 14 cycles, 1000 permille
+     - the same
+
+Sign-off
+~~~~~~~~
+
+Run R2 built release 1.1 in a fresh clone with an empty ``build/`` at 8
+threads (the run record, Release run R2, says which flow commits reached the
+clone during the build and before which stage). On the finished build of
+commit cec4806:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``
+     - ``SIGNOFF PASS oviedo_dss: 31 passed; not applicable: frozen, antenna,
+       levels``, 40 minutes, every stage up to date by its input hashes
+   * - ``signoff run --record``
+     - ``SIGNOFF PASS oviedo_dss: 30 passed; not applicable: frozen,
+       antenna, levels, record``, which wrote ``runs/signoff.csv``
+   * - ``signoff run --release`` (commit 78ae1d9)
+     - ``SIGNOFF PASS oviedo_dss: 31 passed; not applicable: frozen, antenna,
+       levels``, 16 minutes
+   * - Own checks
+     - four-state, scan shift on the routed netlist (16 chains), floorplan,
+       scan and spare cells, routing bands, abstract and six late and six
+       early Liberty models: pass; each damaged copy fails
+
+Rebuilding
+~~~~~~~~~~
+
+.. code-block:: sh
+
+   git clone REPOSITORY oviedo_dss
+   cd oviedo_dss
+   git checkout 78ae1d9
+   make signoff THREADS=8
+   signoff run signoff/oviedo_dss.toml --release -j 8 --out build/signoff/release
+
+``make signoff`` takes about two and a half hours on 8 threads. The thread
+count must stay at 8 for the figures to repeat. The detailed router can
+still differ by a few vias from one build to the next.
+
+Views
+~~~~~
+
+``make views`` writes the hand-off views into ``build/oviedo_dss/views/``,
+and ``make views-commit`` copies the abstract, the twelve Liberty models and
+the four hand-off SDCs into ``views/``. Each names its generator in its first
+line. The GDS, the netlist with scan and the SPEF are built, not committed.
+The OVIEDO-DSS integration notes (section Views) say what each holds.
+
+Known limits
+~~~~~~~~~~~~
+
+* The SRAMs have a typical timing view only, timed under a 10% derate at
+  every corner, so every path through a macro is an estimate. So are the
+  power and IR drop figures, which take the SRAM power from the fakeram
+  Liberty and from the specification's per-macro figures.
+* The clock tree's latency rose by 22 ps at SS (mean 334.8 against 312.5 ps)
+  and its spread from 56.6 to 84.2 ps. The plan asked for lower latency and
+  lower clock power. Three trees that kept the latency (BUFx12f with larger
+  clusters, BUFx10 with BUFx16f roots, and the chosen one with a BUFx16f
+  trunk) saved 0.2 to 0.8 mW of the clock network's power, and only the
+  weaker buffers brought the standard cells under 8.4 mW (clock record).
+  The latency is set by the subtrees below the 96 clock gates.
+* Chain ends lie where their leaf nets are. The ECO stage resizes the clock
+  buffers above a late port register, but an early one is not moved (the
+  earliest is 35.1 ps before the mean at SS, against sign-off's 41.7 ps).
+* The early Liberty models are the late tables moved by the spread between
+  the earliest and the latest arrival at each output, checked against flat
+  timing at the 5 fF load only. Neither model carries derates.
+* The hand-off port SDCs call ``at_mean_arrival`` from the sign-off
+  command's SDC library (``source /opt/signoff/sdc.tcl``). A top without
+  that installation must give the reference registers itself (integration
+  notes, section Port timing).
+* The hand-off SDCs split the mode SDCs in two parts. ``make views``
+  refuses to write them unless each pair gives exactly the commands of its
+  mode SDC.
+* The abstract's M7 obstructions end exactly at the band edges.
+* Margins stay small: +10.3 ps of setup at SS, +2.9 ps of hold at FF.
+* 59,161 cells are placed besides the spares (without taps), 14% above the
+  planned 52,000.
+* Three mutants survive the testbench, the same three as in 1.0 (OVIEDO-DSS
+  verification notes, section Mutants).
+* The floorplan measures the cells by their LEF areas and starts at 52.2%;
+  the floorplan check counts the synthesized area and reads 51.8%.
+
+Release 1.0
+-----------
 
 Release 1.0 is the seeder slice as run F4 built it: the flat ``oviedo_dss``
 block on ASAP7 at 1.2 GHz with eight hidden neurons (HIDDEN = 8), eight SRAM
@@ -9,7 +209,7 @@ them ``runs/signoff.csv``, and is the commit that was built and signed off
 from a clean checkout.
 
 Sign-off
---------
+~~~~~~~~
 
 A fresh clone of commit c3c2688, with an empty ``build/``, was built by
 ``make signoff THREADS=8`` (run R1). That rebuilt every stage from synthesis
@@ -39,7 +239,7 @@ so R1's figures lie within 0.5 ps and a few vias of F4's, well inside what
 R1, compares them).
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 Every view is rebuilt from a clean checkout with the installed tools alone:
 
@@ -59,10 +259,10 @@ work by thread. Even so the detailed router can differ by a few vias from
 one build to the next.
 
 Views
------
+~~~~~
 
 ``make views`` writes the hand-off views into ``build/oviedo_dss/views/``.
-None of them is committed. The OVIEDO-DSS integration notes (section Views)
+None of them was committed in 1.0. The OVIEDO-DSS integration notes (section Views)
 say what each holds.
 
 .. list-table::
@@ -90,8 +290,18 @@ Liberty model to the flat block's timing at its corner, and
 ``make check-views-broken`` shows both checks failing on damaged copies.
 Both are part of ``make signoff``.
 
+Limits
+~~~~~~
+
+Release 1.0's release run holds against the limits of its own commit, whose
+die-area goal was 24,645 um2 and whose testbench was not among the locked
+files. The limits locked since then hold the die to 1.0's outline (at most
+23,122 um2) and lock the testbench. They apply from release 1.1 on. Run
+against them, 1.0's commit fails the lock comparison, because its copy of
+the limits differs, although its die of 23,122 um2 meets the new goal.
+
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The SRAMs have a typical timing view only, timed under a 10% derate at
   every corner, so every path through a macro is an estimate. So are the

@@ -110,8 +110,8 @@ buffers, and the hold margins of each stage (5 ps at the tree and at global
 route, 3 ps at the ECO stage) rest on the correlation of flow and sign-off,
 which the closure record of R2 gives.
 
-Counted in each database of run R2 (RSZ-0032 undercounts the ECO rounds, so
-the databases are counted instead):
+Counted in each database of run R2 (the ECO rounds' RSZ-0032 lines report
+fewer than they leave, so the databases are counted instead):
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +135,11 @@ the databases are counted instead):
    * - ECO
      - ``func``
      - 190
-     - 48
+     - 50
    * - ECO
      - ``shift``
      - 2
-     - 4
+     - 2
    * - Total
      -
      - 4,375
@@ -157,11 +157,11 @@ By driver and the pin fed, on R2's final database:
    * - flip-flop QN
      - flip-flop SI (scan)
      - 3,144
-     - 308
+     - 308 (307.5)
    * - flip-flop QN
      - logic input
      - 931
-     - 615
+     - 616 (615.5)
    * - input port
      - logic input
      - 74
@@ -183,9 +183,9 @@ By driver and the pin fed, on R2's final database:
      - 8
      - 7
 
-By unit of the pins fed in R2: ``u_weights`` 307, ``u_hidden`` 177,
-``u_extrap`` 155, ``u_output`` 99, ``u_features`` 91, ``u_ingest`` 78,
+By unit of the pins fed in R2: ``u_weights`` 306, ``u_hidden`` 177,
+``u_extrap`` 155, ``u_output`` 98, ``u_features`` 91, ``u_ingest`` 80,
 ``u_csr`` 57, ``u_enum`` 54, ``u_store`` 30, ``u_ahb_bridge`` 4, ``u_seed`` 1,
-and 187 behind unnamed logic. 828 chains hold one buffer, 118 two, 40 three,
-10 four, 2 five and 1 six. The counts come from ``make hold-study`` on R2's
+and 187 behind unnamed logic. 826 chains hold one buffer, 121 two, 39 three,
+11 four, 1 five and 1 six. The counts come from ``make hold-study`` on R2's
 final database.
