@@ -78,3 +78,25 @@ has 550,349 vias against F4's 550,342, and 294,244 um of wire against
 Power (51.19 mW at TT), the clock arrivals, IR drop, cell counts and the
 outline are the same to the figures given. ``record`` passed against the
 figures that F4 wrote into ``runs/signoff.csv``.
+
+Release run R2
+==============
+
+Run R2 built release 1.1 in a fresh clone (``/work/r2``) with an empty
+``build/`` at 8 threads, from commit eeb5084 with ``make views``. Commit
+24f22e8 (ECO setup margin 10 ps) was pulled during detailed routing, before
+the ECO stage began. The first sign-off of that build failed one item::
+
+    FAIL  clocks  port_skew/func/SS/core_clk: 0.045768 ns (at most 0.041665),
+          u_hidden.neuron[2].u_neuron.weights[46]$_DFF_P_/CLK
+
+That register is the first flip-flop of chain 12, a port register through
+``scan_in[12]``. Commits 0ab978a and 5e19319 made the ECO stage resize the
+leaf buffer and its parent of port registers more than 35 ps late (two
+registers, four buffers), and the ECO, finish and views stages ran again;
+the worst port register then lay 35.1 ps from the mean. Commit cec4806
+committed the views, ``make signoff`` then found every stage up to date and
+passed (31 checks, 40 minutes), ``signoff run --record`` passed and wrote
+``runs/signoff.csv`` (78ae1d9), and ``signoff run --release`` on 78ae1d9
+passed (31 checks, 16 minutes). The own checks passed and each damaged copy
+failed. Figures are in the release notes.

@@ -10,64 +10,52 @@ layers as 128-bit words, exactly 14 cycles after the candidate register. An
 AHB-Lite port loads the weights and the window table and reads counters. It is
 one flat block on ASAP7 at 1.2 GHz.
 
-![Routed layout of run F4](runs/f4_layout.png)
+![Routed layout of run R2](runs/r2_layout.png)
 
-Routed layout of run F4 (commit dc4a9ec, HIDDEN = 8), cells coloured by unit:
-hit banks in the west third with the walker between the rows, the weight
-memory north centre, the window table east with the seed logic beside it,
-the network array across the middle, the reserved M7 bands shaded.
+Routed layout of run R2 (release 1.1, commit 78ae1d9), cells coloured by
+unit: hit banks in the west third, the weight memory north centre, the window
+table east, the network array across the middle, spare cells in grey, the
+reserved M7 bands shaded.
 
 ## Targets and results
 
-**Release 1.0, SIGNOFF PASS.** Run R1 built commit c3c2688 from a clean
-clone with an empty `build/` by `make signoff THREADS=8`, which ended
-`SIGNOFF PASS oviedo_dss: 29 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels` (no locked limits lay beside that clone) and passed every
-own check. `signoff run --release` on the same build, with the locked limits
-in reach, ended `SIGNOFF PASS oviedo_dss: 30 passed; not applicable: frozen,
-antenna, rebuilt, levels`. `signoff/pending` is empty. The design and flow
-are those of commit dc4a9ec (run F4), whose figures R1 repeats to within
-0.5 ps. The release record is `doc/release.rst`.
+**Release 1.1, SIGNOFF PASS.** Run R2 built release 1.1 in a clean clone
+with an empty `build/` at 8 threads. `make signoff` on commit cec4806 ended
+`SIGNOFF PASS oviedo_dss: 31 passed; not applicable: frozen, antenna,
+levels` with every own check passing, and `signoff run --release` on commit
+78ae1d9 (with `runs/signoff.csv` recorded from R2) ended `SIGNOFF PASS
+oviedo_dss: 31 passed; not applicable: frozen, antenna, levels`. Three flow
+commits reached the clone while it built, each before the stage it changes
+(`runs/release.rst`). The release record, with 1.0 and 1.1 side by side, is
+`doc/release.rst`. Release 1.0 (run R1, commit c3c2688) stays as recorded
+there.
 
-Every figure below is from run R1 at commit c3c2688, by the sign-off
-command unless the last column names an own check or the bench.
+Figures from run R2, by the sign-off command unless named otherwise:
 
-| Target of the specification | Limit | Measured | Source | Status |
+| Target | Limit | Release 1.1 (R2) | Release 1.0 (R1) | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 833.3 ps (1.2 GHz) | +7.3 ps `func`, +110.3 ps `shift` (TT +157.8, FF +227.1 `func`) | slack, corners | closed |
-| Hold at SS and FF (TT too) | no violation | +4.0 ps SS, +5.6 ps TT, +1.8 ps FF, both modes | slack, corners | closed |
-| Setup and hold uncertainty | 25 ps, 8 ps | applied in both modes | clocks, sdc | closed |
-| Fabric clock, asynchronous | 300 MHz | 3.333 ns, every crossing synchronized | clocks, crossings | closed |
-| Scan shift mode, full scan, clock gating | 100 MHz | 10 ns in `shift`; 16 chains shift on the routed netlist; 89 clock gates | slack; own check `make scanshift` | closed |
-| Hit input and output delay | 290 ps | met, port registers within 23.0 ps of the mean at SS | constrained, slack | closed |
-| Seed output delay | 420 ps | met | constrained, slack | closed |
-| AHB input and output delay, fabric clock | 1.65 ns | met | constrained, slack | closed |
-| Latency, candidate register to seed port | identical, at most 20 cycles | 14 for every word, RTL and routed netlist | bench, gatesim | closed |
-| Throughput, sustained across events | one candidate per cycle | 1000 permille | bench (`workload`) | closed |
-| Bit-exact against the reference model | every result | all bench runs pass on RTL, synthesized and routed netlists | bench, gatesim | closed |
-| Hidden neurons | 6 to 10 | 8 (`runs/size.rst`) | size record | closed |
-| SLVT share | at most 32% of cells | 18.7% | own check `make check` | closed |
-| Starting utilization | 52% | 51.6% (57.0% final) | own check `make check` | closed |
-| Outline | about 1.5:1, fixed at RTL freeze | core 183.06 x 121.77 um (1.503), die 185.76 x 124.47 um = 23,122 um2, goal at most 24,645 | goals, own check | closed |
-| Static IR drop, 1.5 mW per 256x32 and 3 mW per 64x256 or 256x64 macro | at most 3% per rail | 2.45% VDD, 2.52% VSS (estimate) | ir | closed |
-| Pin sides | hits west, seeds east, AHB and scan north | as specified | own check `make check` | closed |
-| Routing layers | signal M1 to M7, a third of M7 reserved, power on M8 and M9 | as specified, bands free; supply pins on M9 in the database, on M8 and M9 in the abstract | routing, grid; own checks `make check`, `make check-views` | closed |
-| Size | about 52,000 placed cells, eight SRAM macros | 62,009 cells without taps (65,184 with), eight macros | size, macros; own check | open: 19% above the plan |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss, worst slew 254 ps against 320 ps | electrical | closed |
-| Clock slew at TT | at most 60 ps | 57.8 ps | clocks | closed |
-| DRC, LVS, placement, routing | clean | pass, 0 router violations, no overflow; the DRC deck runs on 50 of 247 windows a run | drc, lvs, placement, routing | closed |
-| Antennas | no violation | not applicable, the kit has no antenna rules | antenna | not applicable |
-| Equivalence, crossings, structure | pass | pass | equiv, rtl, crossings, structure | closed |
-| Coverage and mutants | the command's bars | pass, three survivors explained | coverage, mutants | closed |
-| No control output unknown after reset | none | none | own check `make fourstate` | closed |
-| Power on the sustained workload | recorded | 51.2 mW at TT, 41.9 mW of it the SRAMs (estimate, `runs/analyses.rst`) | power | closed |
-| Hand-off views | GDS, abstract LEF, Liberty, netlist, SPEF, SDC | written; bands open, Liberty within 5 ps of flat timing in both modes at SS, TT and FF | own check `make check-views` | closed |
+| Setup at SS, `func` (TT, FF) | no violation, keep +7.3 ps | +10.3 ps (+162.6, +224.1) | +7.3 ps | closed |
+| Setup `shift` SS | no violation | +70.5 ps | +110.3 ps | closed |
+| Hold SS / TT / FF, both modes | no violation, keep +1.8 ps | +13.5 / +7.2 / +2.9 ps | +4.0 / +5.6 / +1.8 ps | closed |
+| Hold buffers | fewer than 2,200 | 1,240 (`make hold-study`) | 4,375 | closed |
+| Cells without taps, spares apart | at most 60,000 | 59,161 (+805 spares) | 62,009 | closed; 14% above the planned 52,000 |
+| Standard-cell power, TT, `workload` | at most 8.4 mW | 7.71 mW (clock 2.63, registers 2.74, logic 2.34) | 9.30 mW | closed |
+| Total power (SRAMs estimated) | recorded | 49.6 mW | 51.2 mW | estimate |
+| Clock latency at SS, mean | lower than 1.0 | 334.8 ps (spread 84.2) | 312.5 ps (56.6) | open: rose by 22 ps |
+| Clock pin slew at TT | under 60 ps | 46.8 ps | 57.8 ps | closed |
+| SLVT share | at most 32% | 18.5% | 18.7% | closed |
+| IR drop VDD / VSS | at most 3% | 2.43% / 2.50% (estimate) | 2.45% / 2.52% | closed |
+| Starting utilization, outline | 52%, die at most 23,122 um2 | 51.8%, 185.76 x 124.47 um = 23,122 um2 | the same die | closed |
+| Latency, throughput | 14 cycles, one candidate per cycle | 14 for every word, 1000 permille | the same | closed |
+| Bench, gatesim, equivalence, coverage, mutants | the command's bars | pass, the same three survivors | pass | closed |
+| DRC, LVS, routing, M7 bands | clean | pass, 0 router violations, no overflow | pass | closed |
+| Spare cells | about 1% of cell area | 115 groups, 805 cells, 1.06% (`make check`) | none | closed |
+| Hand-off views | committed, rebuilt-checked | `views/`: LEF, 12 Liberty models (late and early), 4 SDCs | built only | closed |
 
-The run records are in `runs/` (`runs.rst` for the table of runs,
-`closure.rst` for F4 with the flow's last slack against sign-off's for each
-mode and corner, `f4_clocks.rst` for the clock trees, `f4_density.png` for
-the placement density, `size.rst` for the choice of HIDDEN, `release.rst`
-for R1).
+Records in `runs/`: `release.rst` (R1 and R2), `hold_study.rst`,
+`clocks.rst`, `abc_trial.rst`, `analyses.rst`, `size.rst`, `closure.rst`,
+`runs.rst`, and the layout and density pictures `r2_layout.png`,
+`r2_density.png`.
 
 ## Layout of the repository
 
@@ -124,22 +112,16 @@ cache folder.
 
 ## Open items
 
-- The placed count, 62,009 cells without taps, stands 19% above the planned
-  52,000. The size record names a delay target for ABC as the one further
-  lever found, not taken.
-- The locked die-area goal (24,645 um2) was set for the HIDDEN = 6 outline.
-  The HIDDEN = 8 die is 23,122 um2, which the goal could now carry.
-- The hand-off SDCs in `constraints/handoff/` repeat the mode SDCs split in
-  two parts. `make views` refuses to write them unless each pair gives
-  exactly the commands of its mode SDC, so a change must be made in both.
-- The Liberty models carry only the late clock-to-output time, as
-  `write_timing_model` writes them, so hold at the receivers of the outputs
-  must be timed on the netlist and SPEF at the top (up to 180 ps optimistic
-  at SS, on `hit_tready`).
-- Three mutants survive, each explained in the verification notes. The SRAM
-  timing views are typical only, so figures on paths through the macros and
-  the power and IR figures are estimates.
-- Margins are small: +7.3 ps of setup at SS, +1.8 ps of hold at FF, and the
-  worst clock pin has 2.2 ps of slew margin at TT.
-- The detailed router does not repeat itself exactly at 8 threads. R1 has
-  7 vias more than F4, and its figures differ by up to 0.5 ps (hold at SS).
+- Clock latency rose by 22 ps at SS against 1.0: the low-power tree that
+  meets the power target is slower, and the subtrees under the clock gates
+  set the latency (`runs/clocks.rst`).
+- The placed count, 59,161 without spares, stands 14% above the planned
+  52,000. No ABC delay target kept the placed margin (`runs/abc_trial.rst`).
+- Chain ends fall where their leaf nets are; an early port register is not
+  corrected (35.1 ps against the 41.7 ps bar at SS).
+- The hand-off port SDCs source the sign-off command's SDC library for
+  `at_mean_arrival`, which a top must replace if it lacks that installation.
+- The early Liberty models are derived from the late ones and checked at
+  5 fF only. SRAM views are typical only, so power and IR are estimates.
+- Three mutants survive, as in 1.0. Margins stay small (+10.3 ps setup SS,
+  +2.9 ps hold FF). The detailed router does not repeat exactly at 8 threads.
