@@ -167,6 +167,10 @@ check-routing-broken:
 # Landing check
 ci:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) eco-src
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_eco
+	$(MAKE) eco-csr-test
+	$(MAKE) eco-csr-broken
 	$(MAKE) fourstate
 	$(MAKE) check
 	$(MAKE) check-broken
@@ -178,6 +182,8 @@ ci:
 -include flow/backend.mk
 -include flow/views.mk
 -include flow/records.mk
+-include flow/eco_function.mk
+-include flow/eco_layout.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -227,3 +227,74 @@ errors and mode changes, and against the budgets.
        spare.
      - ``make check`` and ``make check-broken`` on the placed database, and
        the floorplan check on the final one (R2).
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2 (a counter clear made as a metal-only ECO on
+release 1.1) was read against 1.1's RTL, records and locked cases, and
+against the sign-off rules for ``[frozen]``, ``equiv`` and ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A clear must open each counter's clock gate and force its 32 D
+       inputs to zero. The gate's enable and the counters' reset gating are
+       input pins of existing cells in ``u_csr``. A patch that may only
+       move spare inputs off their tie nets cannot reach them, and a spare
+       output cannot join an existing net without a second driver.
+     - high
+     - The patch may move named input pins of existing cells onto new nets
+       driven by the spares that it uses. It never moves an output pin of
+       an existing cell, and its script refuses one.
+     - ``make eco-patch-broken`` (a used or unknown spare, an output pin, a
+       missing pin or net, each refused), and ``frozen``, ``equiv`` and
+       gate simulation on the ECO database (run R3).
+   * - E2
+     - Editing ``rtl/csr_block.sv`` and adding a tenth run to the design
+       file would put the clear into the database that is meant to be
+       1.1's, whose configuration would then fail its own bench.
+     - high
+     - ``rtl/``, the design file, the model, the nine cases and the
+       testbench stay 1.1's. The change is ``eco/counter_clear.patch``,
+       applied to a copy by ``make eco-src``, and ``oviedo_dss_eco`` has its
+       own design file with ten runs.
+     - ``signoff lock``, both configurations in one ``make signoff``
+       (run R3), and the landing check's ``lock,design,bench`` on both.
+   * - E3
+     - The clear reaches the core through the bridge's synchronizers, so no
+       bench operation places it in a chosen core cycle, and a counter in
+       which the count wins over the clear passes the bench.
+     - medium
+     - The bench reads counters back only once counting has stopped. An own
+       test of ``csr_block`` places a clear and a count in one cycle, both
+       ways round.
+     - ``make eco-csr-test``, and ``make eco-csr-broken`` and the fault
+       ``counter_count_wins``, which fail on the count-wins counter.
+   * - E4
+     - The detailed router also moves neighbouring nets and clock trunks
+       during an ECO and can stop on untouched nets, while hold at FF and
+       port-register skew leave little room.
+     - medium
+     - Every other net's wiring is held as special wiring in a scratch
+       session while the changed nets are routed on M2 to M6, and the
+       result is spliced into the patched database.
+     - ``frozen`` (with M7 to M9 held) and the ECO figures in the release
+       notes, hold and port skew against the ``[frozen]`` start (run R3).
+   * - E5
+     - Two builds of one commit have differed by 0.46 ps of hold at SS
+       through the detailed router alone, and run R2 was not one
+       uninterrupted build, so margins measured against R2 can move by more
+       than the 0.5 ps bound.
+     - medium
+     - Margins are judged against the ``[frozen]`` start of the same build,
+       with R2's figures beside. The release build is one uninterrupted
+       clean-clone run.
+     - Run R3 and its 1.1 figures against R2's (release notes).
