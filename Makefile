@@ -21,7 +21,7 @@ export FLOW_HOME THREADS DONT_USE_CELLS
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all synth floorplan place check check-broken check-routing check-routing-broken early image fourstate scanshift scanshift-broken ci cts route eco finish views signoff clean FORCE
+.PHONY: all synth floorplan place check check-broken check-routing check-routing-broken early image fourstate scanshift scanshift-broken check-eco-spares check-eco-spares-broken ci cts route eco finish views signoff clean FORCE
 all: place
 
 # Content stamps
@@ -93,6 +93,26 @@ check-broken: $(PLACE)/$(DESIGN).odb
 	  echo "The check passed a broken floorplan" >&2; exit 1; \
 	fi
 	grep FAIL $(BUILD)/broken/check.log
+
+# Spares after the ECO: those that the patch takes may drive nets and leave
+# their tie net, every other spare stays as laid in. The check must fail on
+# a copy in which a spare outside the patch drives another spare, and a
+# second one has an input off its tie net.
+ECO_SPARE_PATCH ?= eco/counter_clear.eco
+check-eco-spares:
+	CHECK_ODB=$(ECO_FINAL)/final.odb CHECK_ECO_PATCH=$(ECO_SPARE_PATCH) \
+	  $(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(ECO_FINAL)/check_floorplan.log
+
+check-eco-spares-broken:
+	mkdir -p $(ECO_BUILD)/broken
+	BREAK_INPUT=$(ECO_FINAL)/final.odb BREAK_OUTPUT=$(ECO_BUILD)/broken/spares.odb CHECK_ECO_PATCH=$(ECO_SPARE_PATCH) \
+	  $(OPENROAD) tests/break_eco_spares.tcl
+	if CHECK_ODB=$(ECO_BUILD)/broken/spares.odb CHECK_ECO_PATCH=$(ECO_SPARE_PATCH) \
+	  $(OPENROAD) tests/check_floorplan.tcl > $(ECO_BUILD)/broken/spares.log 2>&1; then \
+	  echo "The check passed a spare taken outside the patch" >&2; exit 1; \
+	fi
+	grep "^FAIL .*spare outputs that drive a net outside a patch" $(ECO_BUILD)/broken/spares.log
+	grep "^FAIL .*spare inputs not on their group's tie cell alone" $(ECO_BUILD)/broken/spares.log
 
 early: $(PLACE)/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).odb

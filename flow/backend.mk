@@ -62,12 +62,29 @@ $(FINAL)/final.gds: $(FINAL)/inputs.sha256
 
 finish: $(FINAL)/final.gds
 
-# Full sign-off from a clean checkout: the command, then the project's own
-# checks on the final database and netlist. Every step runs, and the target
-# fails if any of them failed.
-signoff: views
+# Full sign-off from a clean checkout: release 1.1 and the 1.2 ECO on its
+# final database, each with the command and the project's own checks. The
+# views of 1.1 and the ECO are built side by side, then both configurations
+# are signed off side by side, and the own checks follow one at a time.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff-checks
+signoff:
+	$(MAKE) --no-print-directory -j 2 views views-eco eco-synth
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco.log; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scanshift NETLIST=$(FINAL)/$(DESIGN).v CHAIN_LIST=$(CTS)/scan_chains.txt SCANSHIFT=$(BUILD)/scanshift_final || status=1; \
 	CHECK_ODB=$(FINAL)/final.odb $(OPENROAD) tests/check_floorplan.tcl > $(FINAL)/check_floorplan.log 2>&1 || status=1; \
@@ -76,4 +93,15 @@ signoff: views
 	$(MAKE) check-routing-broken ROUTED_DEF=$(FINAL)/final.def || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) check-views-broken || status=1; \
+	$(MAKE) fourstate RTL="$(ECO_RTL)" FOURSTATE=$(ECO_BUILD)/fourstate || status=1; \
+	$(MAKE) scanshift NETLIST=$(ECO_FINAL)/$(DESIGN).v CHAIN_LIST=$(CTS)/scan_chains.txt SCANSHIFT=$(ECO_BUILD)/scanshift || status=1; \
+	$(MAKE) check-eco-spares || status=1; \
+	$(MAKE) check-eco-spares-broken || status=1; \
+	$(MAKE) check-routing ROUTED_DEF=$(ECO_FINAL)/final.def || status=1; \
+	$(MAKE) check-routing-broken ROUTED_DEF=$(ECO_FINAL)/final.def || status=1; \
+	$(MAKE) eco-patch-broken || status=1; \
+	$(MAKE) eco-csr-test || status=1; \
+	$(MAKE) eco-csr-broken || status=1; \
+	$(MAKE) check-views-eco || status=1; \
+	$(MAKE) check-views-eco-broken || status=1; \
 	exit $$status

@@ -18,6 +18,18 @@ EARLY_MODELS := $(MODELS:.lib=_early.lib)
 HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_ports.sdc $(VIEWS)/$(DESIGN)_$(mode)_internal.sdc)
 VIEW_ENV = VIEWS=$(VIEWS) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF)
 
+# With PORT_NUMBERS=yes the constraints come as a pair for each mode and
+# corner, with the clock arrivals that at_mean_arrival would find written as
+# numbers, so that they read without the sign-off command's sdc.tcl.
+PORT_NUMBERS ?= no
+NUMBERED_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner)_ports.sdc $(VIEWS)/$(DESIGN)_$(mode)_$(corner)_internal.sdc))
+ifeq ($(PORT_NUMBERS),yes)
+HANDOFF_SDC := $(NUMBERED_SDC)
+endif
+
+# Output loads at which check-views times the models
+CHECK_LOADS := 5 20 50
+
 .PHONY: views views-commit check-views check-views-broken
 
 views: $(VIEWS)/$(DESIGN).lef $(MODELS) $(EARLY_MODELS) $(HANDOFF_SDC) \
@@ -39,11 +51,24 @@ $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEW_INPUTS) flow/scr
 	  || { tail -5 $(VIEWS)/liberty_$*.log >&2; exit 1; }
 
 # Constraints, the part the top applies and the exceptions inside the block
+ifneq ($(PORT_NUMBERS),yes)
 $(HANDOFF_SDC) &: flow/scripts/views.tcl constraints/func.sdc constraints/shift.sdc $(wildcard constraints/handoff/*.sdc)
 	mkdir -p $(VIEWS)
 	VIEW=constraints $(VIEW_ENV) $(OPENROAD) flow/scripts/views.tcl > $(VIEWS)/constraints.log 2>&1 \
 	  || { tail -5 $(VIEWS)/constraints.log >&2; exit 1; }
 	touch $(HANDOFF_SDC)
+else
+# The pair must still add up to the block's own SDC, which views.tcl checks
+# before the numbers are written.
+$(VIEWS)/$(DESIGN)_%_ports.sdc $(VIEWS)/$(DESIGN)_%_internal.sdc: $(VIEW_INPUTS) flow/scripts/views.tcl flow/scripts/sdc_numbers.tcl \
+  constraints/func.sdc constraints/shift.sdc $(wildcard constraints/handoff/*.sdc)
+	mkdir -p $(VIEWS)
+	VIEW=constraints VIEW_PORTS=numbers $(VIEW_ENV) $(OPENROAD) flow/scripts/views.tcl > $(VIEWS)/constraints_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS)/constraints_$*.log >&2; exit 1; }
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(VIEW_ENV) \
+	  $(OPENROAD) flow/scripts/sdc_numbers.tcl >> $(VIEWS)/constraints_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS)/constraints_$*.log >&2; exit 1; }
+endif
 
 # Netlist with scan, parasitics and layout
 $(VIEWS)/$(DESIGN).v: $(VIEW_INPUTS)
@@ -69,19 +94,39 @@ views-commit: $(VIEWS)/$(DESIGN).lef $(MODELS) $(EARLY_MODELS) $(HANDOFF_SDC)
 	cp $^ $(COMMITTED_VIEWS)/
 
 # Checks
-# The abstract against the design's DEF, and every late and early model
-# against the flat block at its corner.
-check-views: $(VIEWS)/$(DESIGN).lef $(MODELS) $(EARLY_MODELS)
+# The abstract against the design's DEF, every late and early model against
+# the flat block at its corner, and numbered constraints against the block's
+# own SDC.
+
+# Numbered pair of one mode and corner against the block's SDC: mode, corner,
+# ports, internal, work folder. Each side is timed in a session of its own.
+define check_sdc_numbers
+mkdir -p $(5) && \
+CHECK_CORNER=$(2) CHECK_SDC=constraints/$(1).sdc CHECK_TABLE=$(5)/reference.txt $(VIEW_ENV) \
+  $(OPENROAD) tests/check_sdc_numbers.tcl > $(5)/reference.log 2>&1 && \
+CHECK_CORNER=$(2) CHECK_SDC="$(3) $(4)" CHECK_TABLE=$(5)/numbers.txt $(VIEW_ENV) \
+  $(OPENROAD) tests/check_sdc_numbers.tcl > $(5)/numbers.log 2>&1 && \
+tclsh tests/check_sdc_numbers.tcl $(5)/reference.txt $(5)/numbers.txt > $(5).log \
+  || { echo "SDC NUMBERS CHECK FAIL in $(5)" >> $(5).log; false; }
+endef
+
+check-views: $(VIEWS)/$(DESIGN).lef $(MODELS) $(EARLY_MODELS) $(if $(filter yes,$(PORT_NUMBERS)),$(NUMBERED_SDC))
 	status=0; \
 	python3 tests/check_abstract.py $(VIEWS)/$(DESIGN).lef $(VIEW_DEF) > $(VIEWS)/check_abstract.log || status=1; \
 	cat $(VIEWS)/check_abstract.log; \
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
-	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBERTY=$(VIEWS)/$(DESIGN)_$${mode}_$$corner.lib \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LOADS="$(CHECK_LOADS)" \
+	      CHECK_LIBERTY=$(VIEWS)/$(DESIGN)_$${mode}_$$corner.lib \
 	      CHECK_EARLY_LIBERTY=$(VIEWS)/$(DESIGN)_$${mode}_$${corner}_early.lib \
 	      CHECK_DIR=$(VIEWS)/check_$${mode}_$$corner $(VIEW_ENV) \
 	      $(OPENROAD) tests/check_liberty.tcl > $(VIEWS)/check_liberty_$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E "^(FAIL|      |LIBERTY CHECK)" $(VIEWS)/check_liberty_$${mode}_$$corner.log | tail -8 || true; \
+	    if [ "$(PORT_NUMBERS)" = yes ]; then \
+	      $(call check_sdc_numbers,$$mode,$$corner,$(VIEWS)/$(DESIGN)_$${mode}_$${corner}_ports.sdc,$(VIEWS)/$(DESIGN)_$${mode}_$${corner}_internal.sdc,$(VIEWS)/check_sdc_$${mode}_$$corner) \
+	        || status=1; \
+	      echo "$$mode $$corner:"; cat $(VIEWS)/check_sdc_$${mode}_$$corner.log; \
+	    fi; \
 	  done; \
 	done; \
 	exit $$status
@@ -89,8 +134,10 @@ check-views: $(VIEWS)/$(DESIGN).lef $(MODELS) $(EARLY_MODELS)
 # Each check must fail on a damaged copy: the abstract with an M7
 # obstruction inside the first band, the functional SS late model with the
 # setup of one input 20 ps later, and its early model with the hold of one
-# input and the clock-to-output of one output 20 ps later. The damaged arcs
-# must be the only mismatches.
+# input and the clock-to-output of one output 20 ps later, and that of a
+# second output 20 ps later only above the middle check load. The damaged
+# arcs must be the only mismatches, the last one at the highest load alone.
+# Numbered constraints must fail with one output delay 20 ps larger.
 BROKEN_VIEWS := $(VIEWS)/broken
 BROKEN_MODEL := func_SS
 BROKEN_LATE := $(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL).lib
@@ -100,7 +147,7 @@ BROKEN_EARLY := $(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib
 # arcs, work folder
 define check_broken_liberty
 	if CHECK_MODE=$(word 1,$(subst _, ,$(BROKEN_MODEL))) CHECK_CORNER=$(word 2,$(subst _, ,$(BROKEN_MODEL))) \
-	  CHECK_LIBERTY=$(1) CHECK_EARLY_LIBERTY=$(2) CHECK_DIR=$(4) $(VIEW_ENV) \
+	  CHECK_LOADS="$(CHECK_LOADS)" CHECK_LIBERTY=$(1) CHECK_EARLY_LIBERTY=$(2) CHECK_DIR=$(4) $(VIEW_ENV) \
 	  $(OPENROAD) tests/check_liberty.tcl > $(4).log 2>&1; then \
 	  echo "The check passed a model with a shifted arc" >&2; exit 1; \
 	fi
@@ -111,15 +158,43 @@ define check_broken_liberty
 	done < $(3)
 endef
 
-check-views-broken: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL).lib $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib
+check-views-broken: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL).lib $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib \
+  $(if $(filter yes,$(PORT_NUMBERS)),$(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_ports.sdc $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_internal.sdc)
 	mkdir -p $(BROKEN_VIEWS)
 	python3 tests/break_abstract.py $(VIEWS)/$(DESIGN).lef $(VIEW_DEF) $(BROKEN_VIEWS)/$(DESIGN).lef
 	if python3 tests/check_abstract.py $(BROKEN_VIEWS)/$(DESIGN).lef $(VIEW_DEF) > $(BROKEN_VIEWS)/check_abstract.log; then \
 	  echo "The check passed an obstruction in a reserved band" >&2; exit 1; \
 	fi
 	grep FAIL $(BROKEN_VIEWS)/check_abstract.log
-	python3 tests/break_liberty.py $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL).lib $(BROKEN_LATE) setup > $(BROKEN_VIEWS)/late_arcs.txt
+	python3 tests/break_liberty.py $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL).lib $(BROKEN_LATE) "$(CHECK_LOADS)" setup \
+	  > $(BROKEN_VIEWS)/late_arcs.txt
 	$(call check_broken_liberty,$(BROKEN_LATE),$(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib,$(BROKEN_VIEWS)/late_arcs.txt,$(BROKEN_VIEWS)/check_late)
-	python3 tests/break_liberty.py $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib $(BROKEN_EARLY) hold clock_to_output \
-	  > $(BROKEN_VIEWS)/early_arcs.txt
+	python3 tests/break_liberty.py $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib $(BROKEN_EARLY) "$(CHECK_LOADS)" \
+	  hold clock_to_output clock_to_output_high_load > $(BROKEN_VIEWS)/early_arcs.txt
 	$(call check_broken_liberty,$(VIEWS)/$(DESIGN)_$(BROKEN_MODEL).lib,$(BROKEN_EARLY),$(BROKEN_VIEWS)/early_arcs.txt,$(BROKEN_VIEWS)/check_early)
+	if [ "$(PORT_NUMBERS)" = yes ]; then \
+	  python3 tests/break_sdc_numbers.py $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_ports.sdc $(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_ports.sdc \
+	    > $(BROKEN_VIEWS)/sdc_ports.txt; \
+	  if $(call check_sdc_numbers,$(word 1,$(subst _, ,$(BROKEN_MODEL))),$(word 2,$(subst _, ,$(BROKEN_MODEL))),$(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_ports.sdc,$(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_internal.sdc,$(BROKEN_VIEWS)/check_sdc); then \
+	    echo "The check passed a numbered SDC with a moved output delay" >&2; exit 1; \
+	  fi; \
+	  grep -E "^(FAIL|SDC NUMBERS)" $(BROKEN_VIEWS)/check_sdc.log; \
+	  grep -Fq " $$(cat $(BROKEN_VIEWS)/sdc_ports.txt) " $(BROKEN_VIEWS)/check_sdc.log \
+	    || { echo "The check missed $$(cat $(BROKEN_VIEWS)/sdc_ports.txt)" >&2; exit 1; }; \
+	fi
+
+# Release 1.2 views
+# They come from the counter clear ECO's final database through the same
+# rules, in a make of their own, with numbered constraints. 1.1's views stay
+# in views/ as committed, and 1.2's go to views/1.2/.
+ECO_FINAL ?= build/$(DESIGN)_eco/final
+ECO_VIEWS ?= build/$(DESIGN)_eco/views
+ECO_VIEW_INPUTS ?= $(ECO_FINAL)/final.gds
+COMMITTED_ECO_VIEWS ?= views/1.2
+ECO_VIEW_SETTINGS = VIEWS=$(ECO_VIEWS) VIEW_DB=$(ECO_FINAL)/final.odb VIEW_DEF=$(ECO_FINAL)/final.def \
+  VIEW_SPEF=$(ECO_FINAL)/$(DESIGN).spef VIEW_NETLIST=$(ECO_FINAL)/$(DESIGN).v VIEW_GDS=$(ECO_FINAL)/final.gds \
+  VIEW_INPUTS="$(ECO_VIEW_INPUTS)" PORT_NUMBERS=yes COMMITTED_VIEWS=$(COMMITTED_ECO_VIEWS)
+
+.PHONY: views-eco views-commit-eco check-views-eco check-views-eco-broken
+views-eco views-commit-eco check-views-eco check-views-eco-broken:
+	$(MAKE) --no-print-directory $(subst -eco,,$@) $(ECO_VIEW_SETTINGS)

@@ -457,6 +457,21 @@ set spare_masters {
   dff   DFFHQNx1_ASAP7_75t_L
   tie   TIELOx1_ASAP7_75t_L
 }
+# Spares that a netlist patch has taken
+# With CHECK_ECO_PATCH set, the spares on its use lines may drive a net and
+# have their inputs off the tie net. Every other spare must stay as laid in.
+set patch_spares [dict create]
+if {[info exists ::env(CHECK_ECO_PATCH)]} {
+  set patch_file [open $::env(CHECK_ECO_PATCH)]
+  foreach line [split [read $patch_file] "\n"] {
+    if {[regexp {^use\s+(\S+)\s*$} $line -> name]} {
+      dict set patch_spares $name 1
+    }
+  }
+  close $patch_file
+  result [expr {[dict size $patch_spares] > 0}] "[dict size $patch_spares] spares taken by $::env(CHECK_ECO_PATCH)"
+}
+
 set groups [dict create]
 set kinds [dict create]
 set spare_area 0.0
@@ -489,6 +504,7 @@ set untied 0
 set driving 0
 set loose 0
 set on_chain 0
+set idle_taken 0
 dict for {key members} $groups {
   set found [dict create]
   set tie_net "NULL"
@@ -524,6 +540,8 @@ dict for {key members} $groups {
       incr loose
     }
     set tie_cell [string match *_tie [$inst getName]]
+    set taken [dict exists $patch_spares [$inst getName]]
+    set drives 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
@@ -531,18 +549,27 @@ dict for {key members} $groups {
         incr on_chain
       }
       if {[$iterm isInputSignal]} {
-        if {$net eq "NULL" || $net ne $tie_net} {
+        if {$net eq "NULL" || ($net ne $tie_net && !$taken)} {
           incr untied
         }
       } elseif {!$tie_cell && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr driving
+        set drives 1
+        if {!$taken} {
+          incr driving
+        }
       }
+    }
+    if {$taken && !$drives} {
+      incr idle_taken
     }
   }
 }
 result [expr {$incomplete == 0}] "$incomplete spare groups without exactly one cell of each kind"
 result [expr {$untied == 0}] "$untied spare inputs not on their group's tie cell alone"
-result [expr {$driving == 0}] "$driving spare outputs that drive a net"
+result [expr {$driving == 0}] "$driving spare outputs that drive a net outside a patch"
+if {[dict size $patch_spares] > 0} {
+  result [expr {$idle_taken == 0}] "$idle_taken spares of the patch that drive nothing"
+}
 result [expr {$loose == 0}] "$loose spare cells not fixed"
 result [expr {$on_chain == 0}] "$on_chain spare pins on a scan chain net"
 

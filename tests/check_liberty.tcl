@@ -6,6 +6,7 @@ set mode $::env(CHECK_MODE)
 set model $::env(CHECK_LIBERTY)
 set early_model $::env(CHECK_EARLY_LIBERTY)
 set work $::env(CHECK_DIR)
+set loads $::env(CHECK_LOADS)
 
 # Tolerance
 # The model repeats the flat block's own figures, so the two agree to well
@@ -16,12 +17,12 @@ set work $::env(CHECK_DIR)
 set tolerance 5.0
 
 # Port paths
-# Each port is timed against each clock in turn, with zero port delays and
-# the 5 fF load of the committed SDC. The clocks are made asynchronous here,
-# so a port path reaches only registers of the clock that its delay names.
-# Register to output, input to output and input to register paths are timed
-# apart, each entry holding the worst slack of one data edge, or none.
-proc measure_paths {channel clock kind side ports ends} {
+# Each port is timed against each clock in turn, with zero port delays. The
+# clocks are made asynchronous here, so a port path reaches only registers of
+# the clock that its delay names. Register to output, input to output and
+# input to register paths are timed apart, each entry holding the worst slack
+# of one data edge, or none.
+proc measure_paths {channel clock kind side ports ends load} {
   foreach port $ports {
     set name [get_full_name $port]
     foreach edge {rise fall} {
@@ -31,25 +32,37 @@ proc measure_paths {channel clock kind side ports ends} {
         if {[llength $found]} {
           set slack [format %.2f [get_property [lindex $found 0] slack]]
         }
-        puts $channel [list $clock $kind $name $edge $delay $slack]
+        puts $channel [list $clock $kind $name $edge $delay ${load}fF $slack]
       }
     }
   }
 }
 
+# Output loads
+# The output tables are timed at every load in CHECK_LOADS, the first being
+# the 5 fF of the committed SDC. Input to register paths don't see the load,
+# so they are timed at the first one only. On the flat block the parasitics
+# are read again after each load, or the new load is timed without them.
 proc measure_ports {path} {
+  global loads
   set inputs [all_inputs -no_clocks]
   set outputs [all_outputs]
   set_clock_groups -asynchronous -group [get_clocks core_clk] -group [get_clocks fabric_clk]
   set channel [open $path w]
-  foreach clock {core_clk fabric_clk} {
-    set_output_delay 0 -clock $clock $outputs
-    measure_paths $channel $clock output to $outputs {}
-    set_input_delay 0 -clock $clock $inputs
-    measure_paths $channel $clock through from $inputs [list -to $outputs]
-    unset_output_delay -clock $clock $outputs
-    measure_paths $channel $clock input from $inputs {}
-    unset_input_delay -clock $clock $inputs
+  foreach load $loads {
+    set_load $load $outputs
+    annotate
+    foreach clock {core_clk fabric_clk} {
+      set_output_delay 0 -clock $clock $outputs
+      measure_paths $channel $clock output to $outputs {} $load
+      set_input_delay 0 -clock $clock $inputs
+      measure_paths $channel $clock through from $inputs [list -to $outputs] $load
+      unset_output_delay -clock $clock $outputs
+      if {$load eq [lindex $loads 0]} {
+        measure_paths $channel $clock input from $inputs {} $load
+      }
+      unset_input_delay -clock $clock $inputs
+    }
   }
   close $channel
 }
@@ -59,10 +72,10 @@ proc read_table {path} {
   set channel [open $path]
   foreach line [split [read $channel] "\n"] {
     if {$line eq ""} continue
-    if {[llength $line] != 6} {
+    if {[llength $line] != 7} {
       error "$path: unparsed line '$line'"
     }
-    dict set table [lrange $line 0 4] [lindex $line 5]
+    dict set table [lrange $line 0 5] [lindex $line 6]
   }
   close $channel
   return $table
@@ -76,14 +89,14 @@ if {[info commands ord::get_db] eq ""} {
   read_verilog $work/wrapper.v
   link_design oviedo_dss_wrapper
   read_sdc constraints/handoff/model_$mode.sdc
-  set_load 5 [all_outputs]
+  proc annotate {} {}
   measure_ports $work/model.txt
   exit
 }
 
 # Flat block (openroad)
 proc check {} {
-  global corner mode model work tolerance
+  global corner mode model work tolerance loads
   file mkdir $work
   file delete -force $work/flat.txt $work/model.txt
   read_db $::env(VIEW_DB)
@@ -102,14 +115,16 @@ proc check {} {
     read_liberty $liberty_dir/$sram.lib
   }
 
-  # The load goes in before the parasitics, or it is timed without them.
   read_sdc constraints/handoff/model_$mode.sdc
-  set_load 5 [all_outputs]
   if {$::env(VIEW_SPEF) eq "placement"} {
     source $platform/setRC.tcl
-    estimate_parasitics -placement
+    proc annotate {} {
+      estimate_parasitics -placement
+    }
   } else {
-    read_spef $::env(VIEW_SPEF)
+    proc annotate {} {
+      read_spef $::env(VIEW_SPEF)
+    }
   }
   measure_ports $work/flat.txt
 
@@ -141,15 +156,25 @@ proc check {} {
   exec sta -no_init -exit [info script] >@ stdout 2>@ stderr
 
   # Comparison
+  # At the first load both models are held to the flat block. write_timing_model
+  # puts the load right at the output buffer and leaves out the wire from there
+  # to the pin, so at higher loads both models run ahead of the flat block, by
+  # about 0.2 ps per fF on the longest wires. There the early model is held to
+  # the flat block's earliest timing less the late model's own difference at
+  # that load, which is how its tables are made. The common difference is
+  # reported.
   set flat [read_table $work/flat.txt]
   set modelled [read_table $work/model.txt]
   if {[lsort [dict keys $flat]] ne [lsort [dict keys $modelled]]} {
     error "the flat block and the model were not timed on the same ports"
   }
+  set first [lindex $loads 0]fF
   set errors {}
-  set compared [dict create max 0 min 0]
-  set worst [dict create max 0.0 min 0.0]
-  set worst_key [dict create max "" min ""]
+  foreach check {max min spread ahead} {
+    dict set compared $check 0
+    dict set worst $check 0.0
+    dict set worst_key $check ""
+  }
   dict for {key slack} $flat {
     set other [dict get $modelled $key]
     if {$slack eq "none" && $other eq "none"} continue
@@ -157,24 +182,42 @@ proc check {} {
       lappend errors "[join $key] flat $slack, model $other"
       continue
     }
-    set delay [lindex $key 4]
-    dict incr compared $delay
-    set difference [expr {abs($slack - $other)}]
-    if {$difference > [dict get $worst $delay]} {
-      dict set worst $delay $difference
-      dict set worst_key $delay $key
+    lassign $key clock kind name edge delay load
+    if {$load eq $first} {
+      set check $delay
+      set difference [expr {abs($slack - $other)}]
+    } elseif {$delay eq "max"} {
+      set check ahead
+      set difference [expr {abs($slack - $other)}]
+    } else {
+      set late [lreplace $key 4 4 max]
+      if {[dict get $flat $late] eq "none" || [dict get $modelled $late] eq "none"} continue
+      set check spread
+      set difference [expr {abs($other - $slack + [dict get $modelled $late] - [dict get $flat $late])}]
     }
-    if {$difference > $tolerance} {
+    dict incr compared $check
+    if {$difference > [dict get $worst $check]} {
+      dict set worst $check $difference
+      dict set worst_key $check $key
+    }
+    if {$difference > $tolerance && $check eq "spread"} {
+      lappend errors [format "%s early model %.2f ps off the late model's difference to the flat block" [join $key] $difference]
+    } elseif {$difference > $tolerance && $check ne "ahead"} {
       lappend errors [format "%s flat %.2f ps, model %.2f ps" [join $key] $slack $other]
     }
   }
 
-  foreach {delay timing} {max late min early} {
-    if {![dict get $compared $delay]} {
-      error "no $delay port path was timed"
+  set higher [lrange $loads 1 end]
+  foreach {check text} [list max "late at [lindex $loads 0] fF" min "early at [lindex $loads 0] fF" spread "early against late at [join $higher {, }] fF"] {
+    if {![dict get $compared $check] && ($check ne "spread" || [llength $higher])} {
+      error "no port path was timed for the $text check"
     }
     puts [format "      %s %s %s: %d port slacks compared, worst difference %.2f ps (%s), tolerance %.1f ps" \
-      $mode $corner $timing [dict get $compared $delay] [dict get $worst $delay] [join [dict get $worst_key $delay]] $tolerance]
+      $mode $corner $text [dict get $compared $check] [dict get $worst $check] [join [dict get $worst_key $check]] $tolerance]
+  }
+  if {[dict get $compared ahead]} {
+    puts [format "      %s %s late model against the flat block at %s fF: worst difference %.2f ps (%s), not held to the tolerance" \
+      $mode $corner [join $higher {, }] [dict get $worst ahead] [join [dict get $worst_key ahead]]]
   }
   foreach error [lrange $errors 0 39] {
     puts "FAIL  $error"

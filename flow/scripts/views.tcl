@@ -38,6 +38,9 @@ if {$view eq "constraints"} {
     if {$split ne [sdc_commands constraints/$mode.sdc]} {
       error "constraints/handoff/${mode}_*.sdc no longer add up to constraints/$mode.sdc"
     }
+    # With VIEW_PORTS=numbers, sdc_numbers.tcl writes the pair for each corner
+    # instead of this copy.
+    if {[info exists ::env(VIEW_PORTS)] && $::env(VIEW_PORTS) eq "numbers"} continue
     foreach file $pair {
       set channel [open $file]
       set text [read $channel]
