@@ -593,6 +593,58 @@ incomplete, when a spare input is off its group's tie net, when a spare
 output drives a net, when a spare is not fixed or when a spare pin lies on a
 scan chain net.
 
+Spares taken by release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter clear of release 1.2 (``eco/counter_clear.eco``) takes 52
+spares in the groups of rows 3 to 7 and columns 0 to 6, between the bridge's
+address registers and the counters, and leaves no flip-flop and no tie cell
+used. ``spare_5_1_buf`` is left out on purpose, because release 1.1's
+scan-enable wiring covers its pins. The inventory after the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Taken
+     - Left
+     - Area left (um2)
+   * - ``nand2``
+     - 3
+     - 112
+     - 9.8
+   * - ``nor2``
+     - 7
+     - 108
+     - 9.5
+   * - ``inv``
+     - 12
+     - 103
+     - 4.5
+   * - ``buf``
+     - 14
+     - 101
+     - 7.4
+   * - ``aoi21``
+     - 16
+     - 99
+     - 11.5
+   * - ``dff``
+     - 0
+     - 115
+     - 33.5
+   * - ``tie``
+     - 0
+     - 115
+     - 5.0
+   * - Total
+     - 52
+     - 753
+     - 81.2
+
+Most groups near the counters are now partly taken, so a later change in
+``u_csr`` will reach groups further out.
+
 Using a spare
 ~~~~~~~~~~~~~
 

@@ -1,10 +1,77 @@
 OVIEDO-DSS releases
 ===================
 
-Two releases of the seeder slice exist. Release 1.1 is the current one. It
-has the function, ports, clocks, modes, outline and pins of release 1.0 and
-takes back clock power and hold buffers that 1.0 spent, with spare cells for
-later metal-only ECOs. Release 1.0 stays buildable from its own commit.
+Two releases of the seeder slice exist, and a third is in work. Release 1.1
+is the current one. It has the function, ports, clocks, modes, outline and
+pins of release 1.0 and takes back clock power and hold buffers that 1.0
+spent, with spare cells for later metal-only ECOs. Release 1.0 stays
+buildable from its own commit. Release 1.2 adds a counter clear to 1.1 in
+metal only and is not signed off yet.
+
+Release 1.2 (in work)
+---------------------
+
+Change
+~~~~~~
+
+From 1.2 on, a write to a counter's address (``CNT_EVENTS`` to
+``CNT_SEEDS``) clears that counter, whatever the data, and ends with OKAY.
+The clear acts in the core cycle in which the core takes the write, and it
+wins over a count in the same cycle. Until now the counters could be
+cleared only by the core reset, which also returns every setting to its
+reset value, so per-run counts needed a full reload of the settings.
+
+The change is made the way a released block is changed. Release 1.1's RTL,
+design file, model, cases and testbench stay as they are, and ``make``
+rebuilds 1.1's database unchanged. The RTL, interface specification, model,
+case generator and testbench change is ``eco/counter_clear.patch``, which
+``make eco-src`` applies to a copy in ``build/oviedo_dss_eco/src``. The
+layout change is ``eco/counter_clear.eco``, a netlist patch on 1.1's routed
+database that takes 52 spare cells and moves 198 input pins of existing
+cells onto the nets that they drive. ``eco/plan_counter_clear.py`` writes it
+from 1.1's final netlist. ``make eco-layout`` applies it, routes the changed
+nets on M2 to M6 while every other wire is held, and writes the ECO's
+database, GDS, netlist and SPEF. The ECO's own sign-off configuration is
+``signoff/oviedo_dss_eco.toml``, with the same limits, a ``[frozen]`` table
+against 1.1's final database and goals of no added, removed, resized or
+moved cell.
+
+Status
+~~~~~~
+
+These figures come from development run D1, a clean rebuild of 1.1 whose
+views equal R2's byte for byte, with the ECO routed on it (run record
+Counter clear ECO, run D1). No release run of 1.2 exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Bench on the patched RTL (ten runs), coverage, mutants
+     - pass: lines 98.65%, branches 97.62%, mutants 28 of 30 and control 19
+       of 20 (the three survivors of 1.1)
+   * - ``make eco-csr-test``, and the count-wins fault
+     - pass, and fails on the fault
+   * - ``make eco-patch-broken``
+     - ten bad patches refused, each with its own message
+   * - ``frozen`` (try 5)
+     - pass: cells added, removed, resized, moved 0, M7 to M9 unchanged
+   * - ``slack`` and ``electrical`` (try 5)
+     - pass: worst setup at SS +10.12 ps against +10.28 ps at the start
+       (R2 +10.3), worst hold +2.82 ps against +2.86 ps (R2 +2.9 at FF),
+       the clear's own paths +17.5 ps
+   * - ``routing`` (try 4)
+     - fail: 39 corner-spacing violations between the new wires and held
+       wires (49 new ones around the changed nets in try 5, by the stage's
+       own check)
+   * - Masks changed
+     - M1 to M6 and V1 to V5; M7 to M9 and V6 to V8 unchanged
+   * - Nets rerouted
+     - 93 (52 new, 41 that gained or lost pins), no other net changed
+   * - Not run
+     - equivalence, gate simulation, DRC, LVS, power, IR drop and views of
+       the ECO database
 
 Release 1.1
 -----------

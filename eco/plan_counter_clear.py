@@ -336,7 +336,12 @@ def main():
     decode_centre = centre_of([places[netlist.driver[carriers[k][0]][0]] for k in ("a4", "a3", "strobe")])
     middle = centre_of([decode_centre, csr_centre])
 
-    upper_buffer = node("eco_clear_upper", "buf", ["upper"], csr_centre)
+    # The upper address bits are buffered twice, once for the counters' reset
+    # nets and once for the clock gates, so that neither buffer carries twelve
+    # loads on the latest path of the clear.
+    gate_centre = centre_of([places[gate_names[c]] for c in range(COUNTERS)])
+    upper_reset = node("eco_clear_upper", "buf", ["upper"], csr_centre)
+    upper_gate = node("eco_clear_upper_gate", "buf", ["upper"], gate_centre)
     pair_literals = {0: ("a4", "a3"), 1: ("a4", "!a3"), 2: ("!a4", "a3")}
     pair_nets = {}
     for pair, (first, second) in pair_literals.items():
@@ -350,7 +355,7 @@ def main():
         centre = counter_centre[counter]
         select = node(f"eco_clear{counter}_select", "nor2", [pair_nets[counter // 2], low_n[counter % 2]], centre)
         # Each polarity gets a buffer, since a pin set spreads over 20 um.
-        reset_n = node(f"eco_clear{counter}_reset_n_pre", "aoi21", [upper_buffer, select, "rst"], centre)
+        reset_n = node(f"eco_clear{counter}_reset_n_pre", "aoi21", [upper_reset, select, "rst"], centre)
         node(f"eco_clear{counter}_reset_n", "buf", [reset_n], centre)
         buffer = node(f"eco_clear{counter}_reset", "buf", [f"eco_clear{counter}_reset_pre"], centre)
         node(f"eco_clear{counter}_reset_pre", "inv", [reset_n], ("between", reset_n, buffer))
@@ -360,7 +365,7 @@ def main():
         # and the clear is added to it there.
         gate = gate_names[counter]
         enable_n = node(f"eco_clear{counter}_enable_n", "aoi21",
-                        [upper_buffer, select, "net:" + clock_gate_enable[counter]], places[gate])
+                        [upper_gate, select, "net:" + clock_gate_enable[counter]], places[gate])
         node(f"eco_clear{counter}_enable", "inv", [enable_n], places[gate])
 
     # Spare for each node, nearest first, scarce kinds first

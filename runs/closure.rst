@@ -356,6 +356,42 @@ unit and shows the SRAMs and the reserved M7 bands. The density map
 walker. Global route had no overflow, so the router wrote no congestion map.
 Clock figures per clock at SS and TT are in ``f4_clocks.rst``.
 
+Flow against sign-off in release 1.1
+------------------------------------
+
+Release 1.1 was signed off in run R2. Its flow figures come from the ECO
+stage's final ``func`` report of run D1, a clean rebuild of the same design
+and flow whose hand-off views equal R2's byte for byte, so that both runs
+hold the same database. The flow's final report covers ``func`` only.
+
+.. list-table:: Worst slack in ps, flow (ECO stage, D1) against sign-off (R2)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, flow
+     - Setup, sign-off
+     - Hold, flow
+     - Hold, sign-off
+   * - ``func`` SS
+     - +10.3
+     - +10.3
+     - +10.8
+     - +13.5
+   * - ``func`` TT
+     - +161.8
+     - +162.6
+     - +7.2
+     - +7.2
+   * - ``func`` FF
+     - +212.6
+     - +224.1
+     - +2.9
+     - +2.9
+
+The worst setup at SS and the worst hold at FF, the two figures that bind,
+agree exactly. The flow reads 11.5 ps less setup at FF and 2.7 ps less hold
+at SS than sign-off, on the safe side in both.
+
 What was not run
 ----------------
 

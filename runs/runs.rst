@@ -167,6 +167,33 @@ loaded before it.
      - 62,009 without taps (65,184 with)
      - 8,242 of cells (signoff's figure), 23,122 die
 
+   * - R2
+     - 78ae1d9 (design and flow 5e19319), clean clone
+     - 8
+     - delay-driven
+     - GDS, views, full sign-off, ``--record`` and ``--release``
+     - +10.3 (signoff ``func``)
+     - 0
+     - +2.9 at FF, +13.5 at SS, +7.2 at TT
+     - 0
+     - 0
+     - 57,395 (signoff's count)
+     - 59,966 without taps, of them 805 spares
+     - 8,039 of cells (signoff's figure), 23,122 die
+   * - D1
+     - 6a370cc, clean clone, then the 1.2 ECO stage of c4ce346
+     - 8
+     - delay-driven
+     - 1.1 to GDS and views, 1.2 ECO to GDS, partial sign-off of the ECO
+     - +3.2 (signoff ``func``, ECO database)
+     - 0
+     - +2.8 (ECO database)
+     - 0
+     - 39 corner-spacing (ECO database)
+     - 57,403 (1.1), 57,606 (patched RTL)
+     - 59,966 without taps, 51 spares taken by the ECO
+     - unchanged by the ECO
+
 Records
 -------
 
@@ -176,4 +203,9 @@ Records
 * ``closure.rst``: run F4, each class of miss from F1 and F3 to its cause and
   fix, flow against sign-off, and the final figures.
 * ``analyses.rst``: latency, power, IR drop and outline figures.
-* ``release.rst``: run R1, release 1.0 from a clean clone.
+* ``release.rst``: run R1, release 1.0 from a clean clone, and run R2,
+  release 1.1.
+* ``hold_study.rst``, ``clocks.rst`` and ``abc_trial.rst``: the hold, clock
+  tree and ABC studies of release 1.1.
+* ``eco_counter_clear.rst``: run D1, the counter clear of release 1.2 as a
+  metal-only ECO on a rebuild of 1.1.

@@ -1,0 +1,99 @@
+Counter clear ECO, run D1
+=========================
+
+Release 1.2 adds a counter clear to release 1.1 in metal only. Run D1 is
+the development run of that ECO. It is not a release run.
+
+Build
+-----
+
+A fresh clone of commit 6a370cc (release 1.1's design and flow) was built
+to GDS and views in one uninterrupted run at 8 threads: synthesis 2 minutes,
+placement 9, clock tree 10, routing 45, ECO stage 30, finish 4. Its 17
+committed views came out byte-identical to those that run R2 committed, so
+D1 and R2 hold the same release 1.1 database. The ECO was then planned on
+D1's final netlist and routed with the scripts of commit c4ce346 and later
+edits of the planner, each try in a folder of its own, at 4 to 8 threads.
+
+Planning
+--------
+
+``eco/plan_counter_clear.py`` finds the nets that carry the address
+literals, the write strobe, the upper address bits and the reset by
+simulating the netlist over every value of the 14 address flip-flops, the
+two request flip-flops and the reset flip-flop. The first version took a
+net as a carrier on its simulated value alone. Its patch passed its own
+check, and sign-off then showed a carry net of counter 5 on a spare NOR2
+(``_095800_``, an AO21 whose product of 25 random counter bits was zero in
+every pattern). A carrier must now be driven by the simulated flip-flops
+alone, and the reset pins of each counter are those on such reset nets.
+The planner is run on the placed and on the final netlist of D1 and writes
+the same patch from both.
+
+Timing
+------
+
+The clear's latest input is the upper address compare of release 1.1, which
+arrives at about 320 ps at SS. The crossing from ``fabric_clk`` has 833 ps
+with the clock latency ignored, and the clock gates' enable check takes
+another 56 ps. Four tries closed it:
+
+.. list-table:: Worst setup at SS, ``func``, sign-off's slack check
+   :header-rows: 1
+
+   * - Try
+     - Structure
+     - Worst setup (ps)
+     - Electrical
+   * - 1
+     - decode, then NOR2 with the reset, INVx1 to the reset-high pins and the
+       enable cells' reset pins
+     - -351 (a false carrier, see above)
+     - 13 pins over 320 ps
+   * - 2
+     - exact carriers, a buffer for each polarity
+     - -103 (``hold_addr[14]`` to counter 5's gate)
+     - 2 pins over
+   * - 3
+     - upper bits joined last, in the AOI21 that takes the reset
+     - -94 (the reset to counter 5's gate, whose enable cell sits at the
+       seed port, 100 um away)
+     - 3 pins over
+   * - 4
+     - the clear added at each clock gate (AOI21 and INV beside the gate),
+       the enable cells left as they are
+     - +3.2 (``hold_addr[14]`` to a counter D input, through one upper
+       buffer with 12 loads)
+     - pass
+
+Try 5 splits the upper buffer into one for the reset nets and one for the
+gates. Sign-off then reads +10.12 ps of setup at SS (the start, 1.1 of the
+same build, +10.28 ps) and +2.82 ps of hold (start +2.86 ps), with frozen,
+slack and electrical passing. The clear's own worst path has +17.5 ps::
+
+    0.0175 u_ahb_bridge.hold_addr[14]$_DFFE_PP_ to u_csr.counter[102]$_SDFF_PN0_
+    figures: period_ns=0.8333 setup_slack_ns=0.010122 hold_slack_ns=0.002824
+
+Routing
+-------
+
+Every net outside the patch is held as special wiring in a scratch session
+from the DEF while the patch's nets are routed on M2 to M6, and the result
+is spliced into the patched DEF. The router reported 0 violations at the
+end of try 5, and ``frozen`` passed with M7 to M9 held. The router does not
+check corner spacing between its new wires and wiring held as special nets,
+though, and sign-off's routing check found 10 corner-spacing violations on
+M2 and 29 on M3 in try 4 (49 new ones around the changed nets in try 5, by
+the stage's own check). Giving the neighbours back to the router
+(``reroute`` lines) cleared a one-gate example in four rounds, but the
+neighbours here include clock nets with M7 wiring, which the stage refuses
+to reroute. Try 1 to 3 also ended on a short to ``scan_en_leaf_21``, whose
+wiring covers the pins of ``spare_5_1_buf``, and that spare is no longer
+taken.
+
+What was not run
+----------------
+
+No full sign-off of the ECO configuration was run: bench, equivalence, gate
+simulation, DRC, LVS, power and IR drop of the ECO database are not
+checked, and the views of 1.2 are not built or committed.

@@ -30,6 +30,18 @@ commits reached the clone while it built, each before the stage it changes
 `doc/release.rst`. Release 1.0 (run R1, commit c3c2688) stays as recorded
 there.
 
+**Release 1.2, in work, not signed off.** Release 1.2 adds a counter
+clear to 1.1 as a metal-only ECO on 1.1's routed database
+(`doc/release.rst`, section Release 1.2). The patched RTL passes the bench,
+coverage and mutants of its own configuration `oviedo_dss_eco`. On
+development run D1 (a clean rebuild of 1.1 whose views equal R2's byte for
+byte, with the ECO of the commit after c4ce346 routed on it), `frozen`,
+`slack` and `electrical` pass with no cell added, removed, moved or resized,
+setup at SS +10.12 ps against +10.28 ps at the start and hold +2.82 ps
+against +2.86 ps. `routing` fails on corner spacing between the new wires
+and the held ones (`runs/eco_counter_clear.rst`), so no release run of 1.2
+exists.
+
 Figures from run R2, by the sign-off command unless named otherwise:
 
 | Target | Limit | Release 1.1 (R2) | Release 1.0 (R1) | Status |
@@ -100,7 +112,9 @@ placed database. It takes about 25 minutes on 8 threads. Single stages:
     make views          # abstract LEF, Liberty per mode and corner, netlist, SPEF, GDS, SDC
     make check-views    # abstract bands and Liberty against flat timing (check-views-broken: damaged copies)
     make pictures clock-figures   # layout and density pictures, clock-tree figures
-    make signoff        # every view, the full signoff run and the own checks
+    make eco-src eco-synth eco-csr-test   # release 1.2: patched copy, its synthesis, the counter-clear test
+    make eco-layout     # release 1.2: the netlist patch on 1.1's final database, routed with other wires held
+    make signoff        # every view, both sign-off configurations and the own checks
 
 The release run follows `make signoff` on the same build:
 
@@ -111,6 +125,12 @@ Each stage reruns when the content of its inputs changes. `THREADS` (default
 cache folder.
 
 ## Open items
+
+- Release 1.2: the ECO's routing leaves corner-spacing violations to held
+  wires, which the router does not check in its held session; the views of
+  1.2, the ECO's full sign-off, its record row and the uninterrupted
+  clean-clone release run of both configurations are still to come
+  (`signoff/pending`, `runs/eco_counter_clear.rst`).
 
 - Clock latency rose by 22 ps at SS against 1.0: the low-power tree that
   meets the power target is slower, and the subtrees under the clock gates
