@@ -256,7 +256,8 @@ against the sign-off rules for ``[frozen]``, ``equiv`` and ECOs.
        an existing cell, and its script refuses one.
      - ``make eco-patch-broken`` (a used or unknown spare, an output pin, a
        missing pin or net, each refused), and ``frozen``, ``equiv`` and
-       gate simulation on the ECO database (run R3).
+       gate simulation on the ECO database (development run D1; the release
+       run is still to come).
    * - E2
      - Editing ``rtl/csr_block.sv`` and adding a tenth run to the design
        file would put the clear into the database that is meant to be
@@ -267,7 +268,8 @@ against the sign-off rules for ``[frozen]``, ``equiv`` and ECOs.
        applied to a copy by ``make eco-src``, and ``oviedo_dss_eco`` has its
        own design file with ten runs.
      - ``signoff lock``, both configurations in one ``make signoff``
-       (run R3), and the landing check's ``lock,design,bench`` on both.
+       (release run still to come), and the landing check's
+       ``lock,design,bench`` on both.
    * - E3
      - The clear reaches the core through the bridge's synchronizers, so no
        bench operation places it in a chosen core cycle, and a counter in
@@ -287,7 +289,8 @@ against the sign-off rules for ``[frozen]``, ``equiv`` and ECOs.
        session while the changed nets are routed on M2 to M6, and the
        result is spliced into the patched database.
      - ``frozen`` (with M7 to M9 held) and the ECO figures in the release
-       notes, hold and port skew against the ``[frozen]`` start (run R3).
+       notes, hold and port skew against the ``[frozen]`` start (development
+       run D1).
    * - E5
      - Two builds of one commit have differed by 0.46 ps of hold at SS
        through the detailed router alone, and run R2 was not one
@@ -297,4 +300,5 @@ against the sign-off rules for ``[frozen]``, ``equiv`` and ECOs.
      - Margins are judged against the ``[frozen]`` start of the same build,
        with R2's figures beside. The release build is one uninterrupted
        clean-clone run.
-     - Run R3 and its 1.1 figures against R2's (release notes).
+     - Run D1 (a clean rebuild whose views equal R2's byte for byte) for
+       the figures so far; the uninterrupted release run is still to come.

@@ -149,3 +149,39 @@ from the floorplan check, which leaves fill cells out and counts the tap
 cells. The F4 figures are from that check on the final database, and the routing
 check on the final DEF finds the 12 reserved M7 bands free of block wiring and of V6 and
 V7 vias.
+
+Release 1.1
+-----------
+
+Run R2 signed off release 1.1 with the same latency (14 cycles) and
+throughput (1000 permille) as 1.0, on the same die. Power at TT on the
+``workload`` run, by sign-off's power check with the SRAM figures of the
+specification:
+
+.. list-table:: Power and IR drop, release 1.0 (R1) against 1.1 (R2)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (R1)
+     - 1.1 (R2)
+   * - Standard cells
+     - 9.30 mW
+     - 7.71 mW
+   * - of it clock tree, registers, logic
+     - 3.75, 3.14, 2.41 mW
+     - 2.63, 2.74, 2.34 mW
+   * - SRAMs (estimate)
+     - 41.89 mW
+     - 41.89 mW
+   * - Total (estimate)
+     - 51.19 mW
+     - 49.60 mW
+   * - IR drop VDD / VSS (estimate)
+     - 2.45% / 2.52%
+     - 2.43% / 2.50%
+
+The standard cells save 1.59 mW, of which the clock tree gives 1.12 mW (the
+weaker buffers and the seven new clock gates) and the registers 0.40 mW
+(the counters and the seed register clocked only when they change). The
+SRAMs still carry 84% of the total, so the IR drop barely moves. Both
+figures rest on the fakeram views and are estimates.

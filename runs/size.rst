@@ -335,3 +335,45 @@ Not checked
   routing. This is an estimate.
 * The ``-D 975`` build went through placement only, and its outline was not
   derived again for the record.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps HIDDEN = 8 and the delay-driven script. Its final netlist
+was counted with ``flow/scripts/cell_breakdown.py`` on run D1, a clean
+rebuild of 1.1 whose committed views equal those of run R2 byte for byte,
+so the counts are R2's. Taps and fillers are left out.
+
+.. list-table:: Release 1.1 final netlist by class (run D1)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+   * - Flip-flops
+     - 6,379
+     - 2,316.8
+   * - Clock gates
+     - 96
+     - 25.2
+   * - Buffers and inverters
+     - 10,484
+     - 710.3
+   * - Tie cells
+     - 121
+     - 5.3
+   * - Other logic
+     - 42,886
+     - 4,981.8
+   * - Standard cells
+     - 59,966
+     - 8,039.4
+
+The 805 spare cells are among them: the 115 spare flip-flops and tie cells
+count under the top level, and the 575 spare gates, whose outputs drive
+nothing, under the unloaded cells (631 cells, 49.4 um2). Without the spares
+59,161 cells remain, 2,848 fewer than release 1.0's 62,009, almost all of
+them hold buffers that the reordered chains no longer need (4,375 in 1.0,
+1,240 in 1.1, run record Hold study). The network array (``u_hidden``,
+27,694 cells) is still 46% of the count, and the count stays 14% above the
+planned 52,000.
