@@ -55,23 +55,33 @@ Counter clear ECO, run D1). No release run of 1.2 exists.
      - pass, and fails on the fault
    * - ``make eco-patch-broken``
      - ten bad patches refused, each with its own message
-   * - ``frozen`` (try 5)
-     - pass: cells added, removed, resized, moved 0, M7 to M9 unchanged
-   * - ``slack`` and ``electrical`` (try 5)
-     - pass: worst setup at SS +10.12 ps against +10.28 ps at the start
-       (R2 +10.3), worst hold +2.82 ps against +2.86 ps (R2 +2.9 at FF),
-       the clear's own paths +17.5 ps
-   * - ``routing`` (try 4)
-     - fail: 39 corner-spacing violations between the new wires and held
-       wires (49 new ones around the changed nets in try 5, by the stage's
-       own check)
+   * - Full sign-off of ``oviedo_dss_eco`` on the try 5 database
+     - ``SIGNOFF FAIL d1_eco: 28 passed; failed: routing, drc, record; not
+       applicable: antenna, rebuilt, levels`` (``runs/eco_d1_signoff.txt``)
+   * - ``equiv``, ``rtl``, ``gatesim`` (ten runs), ``lvs``
+     - pass: the patched layout equals the patched RTL register by register
+   * - ``frozen`` and goals
+     - pass: cells added, removed, resized, moved 0; 93 nets rerouted (52
+       new, 41 that gained or lost pins); M7 to M9 unchanged
+   * - ``slack``, ``electrical``, ``clocks``
+     - pass: setup ``func`` SS / TT / FF +10.12 / +162.1 / +224.0 ps (start
+       +10.28 at SS, R2 +10.3 / +162.6 / +224.1), hold SS / TT / FF +13.4 /
+       +7.2 / +2.8 ps (start +2.86 at FF, R2 +13.5 / +7.2 / +2.9), the
+       clear's own paths +17.5 ps, which also bound ``shift`` at SS
+   * - ``power``, ``ir``
+     - pass: 49.60 mW as in R2, IR drop 2.50% (estimates)
+   * - ``routing`` and ``drc``
+     - fail: 13 corner-spacing violations on M2 and 37 on M3 between the new
+       wires and held wires, of which the kit's deck counts 5 on M2 and 12
+       on M3 (M2.S.6, M3.S.6)
+   * - ``record``
+     - fail: no row of the ECO configuration in ``runs/signoff.csv``
    * - Masks changed
      - M1 to M6 and V1 to V5; M7 to M9 and V6 to V8 unchanged
-   * - Nets rerouted
-     - 93 (52 new, 41 that gained or lost pins), no other net changed
    * - Not run
-     - equivalence, gate simulation, DRC, LVS, power, IR drop and views of
-       the ECO database
+     - the views of 1.2 and the own checks of ``make signoff`` on the ECO
+       database (scan shift, four-state on the patched RTL, spare check,
+       routing bands)
 
 Release 1.1
 -----------

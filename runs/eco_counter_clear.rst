@@ -91,9 +91,37 @@ to reroute. Try 1 to 3 also ended on a short to ``scan_en_leaf_21``, whose
 wiring covers the pins of ``spare_5_1_buf``, and that spare is no longer
 taken.
 
+A try 6 gave the routed nets a non-default rule of twice the spacing while
+they were routed. The router ended with no violation, and the stage's own
+check still found 49 new corner-spacing violations around the changed nets,
+so the rule was not kept.
+
+Sign-off of try 5
+-----------------
+
+The whole ECO configuration was run on the try 5 database with the D1
+paths (``runs/eco_d1_signoff.txt``, notes left out)::
+
+    PASS  equiv        6 of 6 items passed, 192 s
+    PASS  frozen       12 of 12 items passed, 333 s
+    PASS  gatesim      20 of 20 items passed, 550 s
+    FAIL  routing      5 of 7 items passed, 726 s
+    FAIL  drc          3 of 5 items passed, 750 s
+    SIGNOFF FAIL d1_eco (not signed off): 28 passed; failed: routing, drc, record
+
+Equivalence, the RTL check and gate simulation of the ten runs pass, so the
+patch does what the patched RTL does. The misses are the corner-spacing
+violations above, which the kit's deck confirms (5 of M2.S.6 and 12 of
+M3.S.6), and the missing record row.
+
 What was not run
 ----------------
 
-No full sign-off of the ECO configuration was run: bench, equivalence, gate
-simulation, DRC, LVS, power and IR drop of the ECO database are not
-checked, and the views of 1.2 are not built or committed.
+The views of 1.2 were not built for the ECO database, and the own checks of
+``make signoff`` (scan shift, four-state on the patched RTL, the spare check
+after the ECO, the routing bands) were not run on it. ``make eco-csr-test``,
+``make eco-csr-broken``, ``make eco-src`` and the function checks of the ECO
+configuration were run in a clean clone. The start's port-register skew was
+not measured in D1; the clock tree is unchanged (``frozen`` keeps
+``clock_tree``), and sign-off's figure on the ECO database is 48.9 ps over
+all modes and corners, within the ``clocks`` check's bars.

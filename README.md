@@ -32,15 +32,15 @@ there.
 
 **Release 1.2, in work, not signed off.** Release 1.2 adds a counter
 clear to 1.1 as a metal-only ECO on 1.1's routed database
-(`doc/release.rst`, section Release 1.2). The patched RTL passes the bench,
-coverage and mutants of its own configuration `oviedo_dss_eco`. On
-development run D1 (a clean rebuild of 1.1 whose views equal R2's byte for
-byte, with the ECO of the commit after c4ce346 routed on it), `frozen`,
-`slack` and `electrical` pass with no cell added, removed, moved or resized,
-setup at SS +10.12 ps against +10.28 ps at the start and hold +2.82 ps
-against +2.86 ps. `routing` fails on corner spacing between the new wires
-and the held ones (`runs/eco_counter_clear.rst`), so no release run of 1.2
-exists.
+(`doc/release.rst`, section Release 1.2). On development run D1 (a clean
+rebuild of 1.1 whose views equal R2's byte for byte, with the ECO of commit
+d46d767 routed on it), the ECO configuration `oviedo_dss_eco` ended
+`SIGNOFF FAIL: 28 passed; failed: routing, drc, record`. Equivalence, gate
+simulation of the ten runs, LVS, `frozen` (no cell added, removed, moved or
+resized) and timing pass, with setup at SS +10.12 ps against +10.28 ps at
+the start and hold +2.82 ps against +2.86 ps. Routing and DRC fail on corner
+spacing between the new wires and the held ones
+(`runs/eco_counter_clear.rst`), so no release run of 1.2 exists.
 
 Figures from run R2, by the sign-off command unless named otherwise:
 
@@ -127,10 +127,11 @@ cache folder.
 ## Open items
 
 - Release 1.2: the ECO's routing leaves corner-spacing violations to held
-  wires, which the router does not check in its held session; the views of
-  1.2, the ECO's full sign-off, its record row and the uninterrupted
-  clean-clone release run of both configurations are still to come
-  (`signoff/pending`, `runs/eco_counter_clear.rst`).
+  wires (50 by the routing check, 17 by the kit's deck), which the router
+  does not check in its held session; the views of 1.2 with their
+  `[[rebuilt]]` entries, the record row and the uninterrupted clean-clone
+  release run of both configurations are still to come (`signoff/pending`,
+  `runs/eco_counter_clear.rst`).
 
 - Clock latency rose by 22 ps at SS against 1.0: the low-power tree that
   meets the power target is slower, and the subtrees under the clock gates
