@@ -83,6 +83,22 @@ Counter clear ECO, run D1). No release run of 1.2 exists.
        database (scan shift, four-state on the patched RTL, spare check,
        routing bands)
 
+Known limits found in 1.2 work
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The router stages are meant to run on 8 threads whatever ``THREADS`` is,
+  but ``OPENROAD`` is expanded when the Makefile is read, so ``make
+  THREADS=N`` on the command line reaches them. The ECO's routing pins its
+  threads through ``ECO_ROUTER`` instead.
+* The numbered port SDCs of 1.2 take the reference register that
+  ``at_mean_arrival`` finds with the SPEF read before the SDC. Read the other
+  way round, it picks another register, and the core port budgets move by
+  up to 6 ps.
+* At 20 and 50 fF both the late and the early models read up to 12 ps
+  faster than the flat block, because the load sits at the output buffer
+  without the wire to the pin. Above 5 fF the check holds the early model
+  to the late one, not to the flat block.
+
 Release 1.1
 -----------
 

@@ -94,7 +94,8 @@ taken.
 A try 6 gave the routed nets a non-default rule of twice the spacing while
 they were routed. The router ended with no violation, and the stage's own
 check still found 49 new corner-spacing violations around the changed nets,
-so the rule was not kept.
+so the rule was not kept. A try 7 routed the changed nets on M4 to M6 only,
+and the router found no path to the cells' M1 pins (DRT-0255).
 
 Sign-off of try 5
 -----------------
