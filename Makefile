@@ -26,11 +26,13 @@ all: place
 
 # Content stamps
 # A stage reruns when the hashes of its inputs change, not their dates. The
-# stamp file is rewritten only when the hashes differ.
+# stamp file is rewritten only when the hashes differ. The new stamp is
+# written under the shell's process number, so that makes running side by
+# side, as the own checks of make signoff do, never share a scratch file.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 # Synthesis
@@ -104,15 +106,15 @@ check-eco-spares:
 	  $(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(ECO_FINAL)/check_floorplan.log
 
 check-eco-spares-broken:
-	mkdir -p $(ECO_BUILD)/broken
-	BREAK_INPUT=$(ECO_FINAL)/final.odb BREAK_OUTPUT=$(ECO_BUILD)/broken/spares.odb CHECK_ECO_PATCH=$(ECO_SPARE_PATCH) \
+	mkdir -p $(ECO_BUILD)/broken_spares
+	BREAK_INPUT=$(ECO_FINAL)/final.odb BREAK_OUTPUT=$(ECO_BUILD)/broken_spares/spares.odb CHECK_ECO_PATCH=$(ECO_SPARE_PATCH) \
 	  $(OPENROAD) tests/break_eco_spares.tcl
-	if CHECK_ODB=$(ECO_BUILD)/broken/spares.odb CHECK_ECO_PATCH=$(ECO_SPARE_PATCH) \
-	  $(OPENROAD) tests/check_floorplan.tcl > $(ECO_BUILD)/broken/spares.log 2>&1; then \
+	if CHECK_ODB=$(ECO_BUILD)/broken_spares/spares.odb CHECK_ECO_PATCH=$(ECO_SPARE_PATCH) \
+	  $(OPENROAD) tests/check_floorplan.tcl > $(ECO_BUILD)/broken_spares/spares.log 2>&1; then \
 	  echo "The check passed a spare taken outside the patch" >&2; exit 1; \
 	fi
-	grep "^FAIL .*spare outputs that drive a net outside a patch" $(ECO_BUILD)/broken/spares.log
-	grep "^FAIL .*spare inputs not on their group's tie cell alone" $(ECO_BUILD)/broken/spares.log
+	grep "^FAIL .*spare outputs that drive a net outside a patch" $(ECO_BUILD)/broken_spares/spares.log
+	grep "^FAIL .*spare inputs not on their group's tie cell alone" $(ECO_BUILD)/broken_spares/spares.log
 
 early: $(PLACE)/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).odb
@@ -172,17 +174,18 @@ scanshift-broken:
 
 # Reserved M7 bands and supply pins on a routed layout
 ROUTED_DEF ?= $(BUILD)/final/final.def
+ROUTING_BROKEN ?= $(BUILD)/broken
 check-routing:
 	python3 tests/check_routing.py $(ROUTED_DEF)
 
 # The check must fail on a copy with a supply stripe on M7 inside a band.
 check-routing-broken:
-	mkdir -p $(BUILD)/broken
-	python3 tests/break_routing.py $(ROUTED_DEF) $(BUILD)/broken/routed.def
-	if python3 tests/check_routing.py $(BUILD)/broken/routed.def > $(BUILD)/broken/routing.log; then \
+	mkdir -p $(ROUTING_BROKEN)
+	python3 tests/break_routing.py $(ROUTED_DEF) $(ROUTING_BROKEN)/routed.def
+	if python3 tests/check_routing.py $(ROUTING_BROKEN)/routed.def > $(ROUTING_BROKEN)/routing.log; then \
 	  echo "The check passed a stripe in a reserved band" >&2; exit 1; \
 	fi
-	grep FAIL $(BUILD)/broken/routing.log
+	grep FAIL $(ROUTING_BROKEN)/routing.log
 
 # Landing check
 ci:

@@ -30,7 +30,8 @@ layout change is ``eco/counter_clear.eco``, a netlist patch on 1.1's routed
 database that takes 52 spare cells and moves 198 input pins of existing
 cells onto the nets that they drive. ``eco/plan_counter_clear.py`` writes it
 from 1.1's final netlist. ``make eco-layout`` applies it, routes the changed
-nets on M2 to M6 while every other wire is held, and writes the ECO's
+nets on M2 to M6 among every other wire, which the detailed router checks
+against and moves only where a violation needs it, and writes the ECO's
 database, GDS, netlist and SPEF. The ECO's own sign-off configuration is
 ``signoff/oviedo_dss_eco.toml``, with the same limits, a ``[frozen]`` table
 against 1.1's final database and goals of no added, removed, resized or
@@ -39,9 +40,19 @@ moved cell.
 Status
 ~~~~~~
 
-These figures come from development run D1, a clean rebuild of 1.1 whose
-views equal R2's byte for byte, with the ECO routed on it (run record
-Counter clear ECO, run D1). No release run of 1.2 exists.
+On development run D2 (run record Counter clear ECO, runs D1 and D2,
+section Run D2), with the routing stage of try 12, sign-off of the ECO
+configuration had every check pass: ``rebuilt`` against ``views/1.2``,
+``frozen``, ``routing`` (0 markers), ``drc``, ``lvs``, ``equiv``,
+``gatesim`` of the ten runs, ``slack``, ``electrical``, ``clocks``,
+``power`` and ``ir``, with setup at SS +9.58 ps against +9.60 ps at the
+start of the same build and hold +2.865 ps against +2.862 ps; it failed only
+on the pending rows that it no longer needed, which are removed. 95 nets
+changed their wiring: the 93 of the patch, ``net1497``, which the router
+moved, and ``scan_en_leaf_96``, routed again for a pin that had lost its
+access points. Masks changed: M1 to M6 and V1 to V5. The table below is
+still D1's, from before the routing was clean; no release run of 1.2 exists
+yet.
 
 .. list-table::
    :header-rows: 1

@@ -65,18 +65,36 @@ finish: $(FINAL)/final.gds
 # Full sign-off from a clean checkout: release 1.1 and the 1.2 ECO on its
 # final database, each with the command and the project's own checks. The
 # views of 1.1 and the ECO are built side by side, then both configurations
-# are signed off side by side, and the own checks follow one at a time.
-# Every step runs, and the target fails if any of them failed.
+# are signed off side by side, and the own checks follow, OWN_JOBS at a time,
+# each with its log and result in build/signoff/own. Every check runs, and
+# the target fails if any of them failed.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
+OWN_JOBS ?= 8
+OWN := build/signoff/own
+OWN_CHECKS := fourstate scanshift floorplan routing routing-broken views views-broken \
+  eco-fourstate eco-scanshift eco-spares eco-spares-broken eco-routing eco-routing-broken \
+  eco-patch-broken eco-csr-test eco-csr-broken eco-views eco-views-broken
 
-.PHONY: signoff-checks
+# One own check: name, command. Its output goes to its log, and PASS or FAIL
+# to its result.
+own_check = mkdir -p $(OWN); rm -f $(OWN)/$(1).result; \
+  if { $(2); } > $(OWN)/$(1).log 2>&1; then echo "PASS  $(1)" > $(OWN)/$(1).result; \
+  else echo "FAIL  $(1)  (log in $(OWN)/$(1).log)" > $(OWN)/$(1).result; exit 1; fi
+
+.PHONY: signoff-checks own-checks $(addprefix own-,$(OWN_CHECKS))
+# The flow of 1.1 is built first, so that the sub-make of views-eco and this
+# make never build the same stage side by side; only views-eco's make then
+# builds the ECO's layout.
+VIEW_JOBS ?= 6
 signoff:
-	$(MAKE) --no-print-directory -j 2 views views-eco eco-synth
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views views-eco eco-synth
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
 	mkdir -p build/signoff
+	rm -rf $(OWN)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(DESIGN).log 2>&1 & base=$$!; \
@@ -85,23 +103,48 @@ signoff-checks:
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco.log; \
-	$(MAKE) fourstate || status=1; \
-	$(MAKE) scanshift NETLIST=$(FINAL)/$(DESIGN).v CHAIN_LIST=$(CTS)/scan_chains.txt SCANSHIFT=$(BUILD)/scanshift_final || status=1; \
-	CHECK_ODB=$(FINAL)/final.odb $(OPENROAD) tests/check_floorplan.tcl > $(FINAL)/check_floorplan.log 2>&1 || status=1; \
-	tail -1 $(FINAL)/check_floorplan.log; \
-	$(MAKE) check-routing ROUTED_DEF=$(FINAL)/final.def || status=1; \
-	$(MAKE) check-routing-broken ROUTED_DEF=$(FINAL)/final.def || status=1; \
-	$(MAKE) check-views || status=1; \
-	$(MAKE) check-views-broken || status=1; \
-	$(MAKE) fourstate RTL="$(ECO_RTL)" FOURSTATE=$(ECO_BUILD)/fourstate || status=1; \
-	$(MAKE) scanshift NETLIST=$(ECO_FINAL)/$(DESIGN).v CHAIN_LIST=$(CTS)/scan_chains.txt SCANSHIFT=$(ECO_BUILD)/scanshift || status=1; \
-	$(MAKE) check-eco-spares || status=1; \
-	$(MAKE) check-eco-spares-broken || status=1; \
-	$(MAKE) check-routing ROUTED_DEF=$(ECO_FINAL)/final.def || status=1; \
-	$(MAKE) check-routing-broken ROUTED_DEF=$(ECO_FINAL)/final.def || status=1; \
-	$(MAKE) eco-patch-broken || status=1; \
-	$(MAKE) eco-csr-test || status=1; \
-	$(MAKE) eco-csr-broken || status=1; \
-	$(MAKE) check-views-eco || status=1; \
-	$(MAKE) check-views-eco-broken || status=1; \
+	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) own-checks > build/signoff/own_checks.log 2>&1 || status=1; \
+	echo "Own checks:"; \
+	for check in $(OWN_CHECKS); do \
+	  if [ -f $(OWN)/$$check.result ]; then cat $(OWN)/$$check.result; else echo "FAIL  $$check  (no result)"; status=1; fi; \
+	done; \
 	exit $$status
+
+own-checks: $(addprefix own-,$(OWN_CHECKS))
+
+own-fourstate:
+	$(call own_check,fourstate,$(MAKE) fourstate)
+own-scanshift:
+	$(call own_check,scanshift,$(MAKE) scanshift NETLIST=$(FINAL)/$(DESIGN).v CHAIN_LIST=$(CTS)/scan_chains.txt SCANSHIFT=$(BUILD)/scanshift_final)
+own-floorplan:
+	$(call own_check,floorplan,CHECK_ODB=$(FINAL)/final.odb $(OPENROAD) tests/check_floorplan.tcl)
+own-routing:
+	$(call own_check,routing,$(MAKE) check-routing ROUTED_DEF=$(FINAL)/final.def)
+own-routing-broken:
+	$(call own_check,routing-broken,$(MAKE) check-routing-broken ROUTED_DEF=$(FINAL)/final.def)
+own-views:
+	$(call own_check,views,$(MAKE) check-views)
+own-views-broken:
+	$(call own_check,views-broken,$(MAKE) check-views-broken)
+own-eco-fourstate:
+	$(call own_check,eco-fourstate,$(MAKE) fourstate RTL="$(ECO_RTL)" FOURSTATE=$(ECO_BUILD)/fourstate)
+own-eco-scanshift:
+	$(call own_check,eco-scanshift,$(MAKE) scanshift NETLIST=$(ECO_FINAL)/$(DESIGN).v CHAIN_LIST=$(CTS)/scan_chains.txt SCANSHIFT=$(ECO_BUILD)/scanshift)
+own-eco-spares:
+	$(call own_check,eco-spares,$(MAKE) check-eco-spares)
+own-eco-spares-broken:
+	$(call own_check,eco-spares-broken,$(MAKE) check-eco-spares-broken)
+own-eco-routing:
+	$(call own_check,eco-routing,$(MAKE) check-routing ROUTED_DEF=$(ECO_FINAL)/final.def)
+own-eco-routing-broken:
+	$(call own_check,eco-routing-broken,$(MAKE) check-routing-broken ROUTED_DEF=$(ECO_FINAL)/final.def ROUTING_BROKEN=$(ECO_BUILD)/broken_routing)
+own-eco-patch-broken:
+	$(call own_check,eco-patch-broken,$(MAKE) eco-patch-broken)
+own-eco-csr-test:
+	$(call own_check,eco-csr-test,$(MAKE) eco-csr-test)
+own-eco-csr-broken:
+	$(call own_check,eco-csr-broken,$(MAKE) eco-csr-broken)
+own-eco-views:
+	$(call own_check,eco-views,$(MAKE) check-views-eco)
+own-eco-views-broken:
+	$(call own_check,eco-views-broken,$(MAKE) check-views-eco-broken)

@@ -6,11 +6,7 @@ ECO_FINAL := $(ECO_BUILD)/final
 ECO_START ?= $(BUILD)/final/final.odb
 ECO_START_GDS ?= $(BUILD)/final/final.gds
 ECO_NETLIST_PATCH ?= eco/counter_clear.eco
-ECO_SCRIPTS := flow/scripts/eco_connect.tcl flow/scripts/eco_splice.py flow/scripts/eco_route.tcl
-ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
-  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-  fakeram7_256x32.lef fakeram7_64x256.lef fakeram_256x64.lef)
-
+ECO_SCRIPTS := flow/scripts/eco_connect.tcl flow/scripts/eco_nets.py flow/scripts/eco_route.tcl
 # The detailed router's result depends on its thread count, so it runs on 8
 # threads whatever THREADS is. OPENROAD is expanded when the Makefile is read,
 # so a target-specific THREADS would not reach it.
@@ -21,22 +17,42 @@ ECO_ROUTER := openroad -no_init -exit -threads 8
 # The start database comes with the finish stage's GDS.
 $(BUILD)/final/final.odb: $(BUILD)/final/final.gds
 
-# Patch, routing of the changed nets with every other wire held, and splice
+# Patch and routing of the changed nets on the routed database
+# eco_connect.tcl applies the patch to the start database and leaves the
+# changed nets without wiring. eco_route.tcl gives them guides by an
+# incremental global route on M2 to M6 and routes them with the detailed
+# router among every other wire, which it checks against and moves only where
+# a violation needs it. The router can stop on a pin of an untouched net that
+# has lost its access points (DRT-1231): that net is then routed again too,
+# in a new attempt from the patched database, up to ECO_ATTEMPTS.
+# routed_nets.txt lists the changed nets and every net whose wiring differs
+# from the start's.
+ECO_ATTEMPTS ?= 4
 $(ECO_LAYOUT)/inputs.sha256: $(ECO_START) $(ECO_NETLIST_PATCH) FORCE
-	$(call stamp,$(ECO_START) $(ECO_NETLIST_PATCH) $(ECO_SCRIPTS))
+	$(call stamp,$(ECO_START) $(ECO_NETLIST_PATCH) $(ECO_SCRIPTS),attempts $(ECO_ATTEMPTS))
 
 $(ECO_LAYOUT)/eco.def: $(ECO_LAYOUT)/inputs.sha256
-	rm -rf $(ECO_LAYOUT)/*.def $(ECO_LAYOUT)/*.txt $(ECO_LAYOUT)/reports
-	rm -f $(addprefix $(ECO_LAYOUT)/,connect.log held.log route.log splice.log)
+	rm -rf $(ECO_LAYOUT)/*.def $(ECO_LAYOUT)/*.odb $(ECO_LAYOUT)/*.txt $(ECO_LAYOUT)/reports $(ECO_LAYOUT)/*.log
 	ECO_START=$(ECO_START) ECO_NETLIST_PATCH=$(ECO_NETLIST_PATCH) ECO_DEF=$(ECO_LAYOUT)/patched.def \
-	  $(OPENROAD) flow/scripts/eco_connect.tcl 2>&1 | tee $(ECO_LAYOUT)/connect.log
-	python3 flow/scripts/eco_splice.py held $(ECO_LAYOUT)/patched.def $(ECO_LAYOUT)/changed_nets.txt \
-	  $(ECO_LAYOUT)/held.def $(ECO_LEFS) 2>&1 | tee $(ECO_LAYOUT)/held.log
-	ECO_HELD_DEF=$(ECO_LAYOUT)/held.def ECO_ROUTED_DEF=$(ECO_LAYOUT)/routed.def ECO_REPORTS=$(ECO_LAYOUT)/reports \
-	  $(ECO_ROUTER) flow/scripts/eco_route.tcl 2>&1 | tee $(ECO_LAYOUT)/route.log
-	python3 flow/scripts/eco_splice.py splice $(ECO_LAYOUT)/patched.def $(ECO_LAYOUT)/routed.def \
-	  $(ECO_LAYOUT)/changed_nets.txt $@.new 2>&1 | tee $(ECO_LAYOUT)/splice.log
-	mv $@.new $@
+	  ECO_ODB=$(ECO_LAYOUT)/patched.odb $(OPENROAD) flow/scripts/eco_connect.tcl 2>&1 | tee $(ECO_LAYOUT)/connect.log
+	touch $(ECO_LAYOUT)/access_nets.txt
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  echo "ECO layout: attempt $$attempt, $$(wc -l < $(ECO_LAYOUT)/access_nets.txt) nets of pins without access"; \
+	  if ECO_ODB=$(ECO_LAYOUT)/patched.odb ECO_CHANGED=$(ECO_LAYOUT)/changed_nets.txt \
+	    ECO_ACCESS=$(ECO_LAYOUT)/access_nets.txt ECO_ROUTED_DEF=$(ECO_LAYOUT)/routed.def \
+	    ECO_REPORTS=$(ECO_LAYOUT)/reports $(ECO_ROUTER) flow/scripts/eco_route.tcl > $(ECO_LAYOUT)/route.log 2>&1; then \
+	    break; \
+	  fi; \
+	  cp $(ECO_LAYOUT)/route.log $(ECO_LAYOUT)/route_attempt_$$attempt.log; \
+	  rm -f $(ECO_LAYOUT)/routed.def; \
+	  python3 flow/scripts/eco_nets.py access $(ECO_LAYOUT)/patched.def $(ECO_LAYOUT)/route.log \
+	    $(ECO_LAYOUT)/access_nets.txt; \
+	done
+	test -f $(ECO_LAYOUT)/routed.def || { echo "ECO layout: no routed DEF after $(ECO_ATTEMPTS) attempts" >&2; exit 1; }
+	grep -E "DRT-0199|ECO route" $(ECO_LAYOUT)/route.log | tail -3
+	python3 flow/scripts/eco_nets.py differ $(ECO_LAYOUT)/start.def $(ECO_LAYOUT)/routed.def \
+	  $(ECO_LAYOUT)/changed_nets.txt > $(ECO_LAYOUT)/routed_nets.txt
+	mv $(ECO_LAYOUT)/routed.def $@
 
 # Final database, netlist, GDS and figures
 # The figures come last, so a failing comparison leaves its GDS as

@@ -110,25 +110,32 @@ tclsh tests/check_sdc_numbers.tcl $(5)/reference.txt $(5)/numbers.txt > $(5).log
   || { echo "SDC NUMBERS CHECK FAIL in $(5)" >> $(5).log; false; }
 endef
 
-check-views: $(VIEWS)/$(DESIGN).lef $(MODELS) $(EARLY_MODELS) $(if $(filter yes,$(PORT_NUMBERS)),$(NUMBERED_SDC))
-	status=0; \
-	python3 tests/check_abstract.py $(VIEWS)/$(DESIGN).lef $(VIEW_DEF) > $(VIEWS)/check_abstract.log || status=1; \
-	cat $(VIEWS)/check_abstract.log; \
-	for mode in $(VIEW_MODES); do \
-	  for corner in $(VIEW_CORNERS); do \
-	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LOADS="$(CHECK_LOADS)" \
-	      CHECK_LIBERTY=$(VIEWS)/$(DESIGN)_$${mode}_$$corner.lib \
-	      CHECK_EARLY_LIBERTY=$(VIEWS)/$(DESIGN)_$${mode}_$${corner}_early.lib \
-	      CHECK_DIR=$(VIEWS)/check_$${mode}_$$corner $(VIEW_ENV) \
-	      $(OPENROAD) tests/check_liberty.tcl > $(VIEWS)/check_liberty_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -E "^(FAIL|      |LIBERTY CHECK)" $(VIEWS)/check_liberty_$${mode}_$$corner.log | tail -8 || true; \
-	    if [ "$(PORT_NUMBERS)" = yes ]; then \
-	      $(call check_sdc_numbers,$$mode,$$corner,$(VIEWS)/$(DESIGN)_$${mode}_$${corner}_ports.sdc,$(VIEWS)/$(DESIGN)_$${mode}_$${corner}_internal.sdc,$(VIEWS)/check_sdc_$${mode}_$$corner) \
-	        || status=1; \
-	      echo "$$mode $$corner:"; cat $(VIEWS)/check_sdc_$${mode}_$$corner.log; \
-	    fi; \
-	  done; \
-	done; \
+# One target for the abstract and one for each mode and corner, so that a
+# parallel make runs them side by side. check-views fails if any of them does.
+VIEW_PAIRS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+CHECK_VIEW_PAIRS := $(addprefix check-view-,$(VIEW_PAIRS))
+.PHONY: check-abstract $(CHECK_VIEW_PAIRS)
+
+check-views: check-abstract $(CHECK_VIEW_PAIRS)
+
+check-abstract: $(VIEWS)/$(DESIGN).lef
+	python3 tests/check_abstract.py $(VIEWS)/$(DESIGN).lef $(VIEW_DEF) > $(VIEWS)/check_abstract.log \
+	  || { cat $(VIEWS)/check_abstract.log; exit 1; }
+	cat $(VIEWS)/check_abstract.log
+
+$(CHECK_VIEW_PAIRS): check-view-%: $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%_early.lib \
+  $(if $(filter yes,$(PORT_NUMBERS)),$(VIEWS)/$(DESIGN)_%_ports.sdc $(VIEWS)/$(DESIGN)_%_internal.sdc)
+	status=0; mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LOADS="$(CHECK_LOADS)" \
+	  CHECK_LIBERTY=$(VIEWS)/$(DESIGN)_$*.lib CHECK_EARLY_LIBERTY=$(VIEWS)/$(DESIGN)_$*_early.lib \
+	  CHECK_DIR=$(VIEWS)/check_$* $(VIEW_ENV) \
+	  $(OPENROAD) tests/check_liberty.tcl > $(VIEWS)/check_liberty_$*.log 2>&1 || status=1; \
+	echo "$* models:"; grep -E "^(FAIL|      |LIBERTY CHECK)" $(VIEWS)/check_liberty_$*.log | tail -8 || true; \
+	if [ "$(PORT_NUMBERS)" = yes ]; then \
+	  $(call check_sdc_numbers,$$mode,$$corner,$(VIEWS)/$(DESIGN)_$*_ports.sdc,$(VIEWS)/$(DESIGN)_$*_internal.sdc,$(VIEWS)/check_sdc_$*) \
+	    || status=1; \
+	  echo "$* constraints:"; cat $(VIEWS)/check_sdc_$*.log; \
+	fi; \
 	exit $$status
 
 # Each check must fail on a damaged copy: the abstract with an M7

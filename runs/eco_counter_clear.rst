@@ -1,8 +1,9 @@
-Counter clear ECO, run D1
-=========================
+Counter clear ECO, runs D1 and D2
+=================================
 
-Release 1.2 adds a counter clear to release 1.1 in metal only. Run D1 is
-the development run of that ECO. It is not a release run.
+Release 1.2 adds a counter clear to release 1.1 in metal only. Runs D1 and
+D2 are the development runs of that ECO. Neither is a release run. D1 found
+the patch and its timing; D2 found how to route it clean.
 
 Build
 -----
@@ -126,3 +127,89 @@ configuration were run in a clean clone. The start's port-register skew was
 not measured in D1; the clock tree is unchanged (``frozen`` keeps
 ``clock_tree``), and sign-off's figure on the ECO database is 48.9 ps over
 all modes and corners, within the ``clocks`` check's bars.
+
+Run D2
+------
+
+Build
+~~~~~
+
+D2 is a clean clone of commit 88c79a0 on another host (AMD EPYC, 15
+cores), built to GDS and views at 8 threads in 52 minutes. A second clean
+clone of the same commit on the same host (D4) gave the same final DEF and
+the same 17 views byte for byte, so the flow repeats on one host. Both
+differ from R2's committed views, though: the LEF and the four SDCs are
+equal, and each Liberty model differs in about 180 numbers, by up to 0.58 ps
+in its arcs and by up to 5.3% in the capacitance of seven ``scan_in`` ports.
+Sign-off of 1.1 on D2 gave ``SIGNOFF FAIL oviedo_dss: 30 passed; failed:
+rebuilt`` on those seven capacitances, with ``record`` passing (setup at SS
++9.6 ps against R2's +10.3, hold +2.862 ps as in R2, wire length and power
+as in R2). The flow's result therefore depends on the host, and the 1.1
+models in ``views/`` are now D2's; R2's stay at commit 78ae1d9.
+
+Routing
+~~~~~~~
+
+The tries on D2 took D1's patch unchanged. Each round below is one route of
+the changed nets with every other net held as special wiring, its splice,
+and a router check of the result with every net a regular one.
+
+.. list-table:: New violations against the start after each round
+   :header-rows: 1
+
+   * - Try
+     - Method
+     - New violations by round
+   * - 8
+     - each new violation becomes a keepout box for the changed nets
+     - 50; in round 2 the router ended with 13 violations of its own, end of
+       line keep-out against boxes beside the cells' pins
+   * - 9
+     - each held neighbour in a violation joins the routed nets, and all
+       routed nets are routed again from the start of the round
+     - 50, 22, 25, 22 (stopped)
+   * - 10
+     - only the nets of the last violations are routed again, the smaller
+       of each pair, with earlier rounds' routes held
+     - 50, 30, 24, 22, 23: the router repeats a route exactly, so the same
+       violations come back (stopped)
+   * - 11
+     - both nets of each violation and their earlier partners are routed
+       again
+     - 50, 28, 12, 16, 4, 5, 5, 7, 16, 26: each new route meets other held
+       wires, and the violations spread into the SRAM port area (stopped)
+
+The held session cannot converge, because the router never sees the corner
+spacing that it breaks. Try 12 therefore routes the changed nets in a
+regular session on the patched database, as the flow's own post-route ECO
+stage does: a global route of the changed nets alone (every other net
+marked special meanwhile, so that its guides stay), then the detailed
+router among all wires as regular nets, which checks every rule against
+them and moves a neighbour only where a violation needs it. In its first
+attempt the router stopped on ``SE`` of
+``u_features.feature_copy[3].copy_q[16]``, a pin of an untouched net that
+had lost its access points (DRT-1231, a trap that the sign-off command's
+closing notes describe). The stage then routes that net
+(``scan_en_leaf_96``, wired on M1 to M4) again too, in a second attempt from
+the patched database. The router's counts in that attempt were 518
+violations after its first pass, then 9, 7 and 0, in 4 minutes at 8
+threads; the whole stage, two attempts and the final database, took about
+18 minutes. The stage's figures (``make eco-layout``, ``eco_figures.txt``)::
+
+    instances added / removed / resized / moved  0 / 0 / 0 / 0
+    nets in the patch's list                  93
+    neighbours routed again by the stage      2  (net1497, scan_en_leaf_96)
+    nets whose wiring differs from the start  95
+    layers of the rerouted nets               M1 M2 M3 M4 M5 M6
+    GDS layers changed                        M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+    detailed-route violations                 0
+    router check around the changed nets      0 new, 81 in the start
+    ECO FIGURES PASS
+
+``net1497`` was moved by the router where a violation needed it, and
+``scan_en_leaf_96`` was routed again for its pin's access. An earlier form
+of this stage reconnected one pin of each changed net inside an incremental
+global route; the global router took none of them as changed (``rerouting 0
+nets``), the detailed router routed the 41 old nets in their old guides and
+left the 52 new nets without wiring, and the stage's figures failed on it
+(``52 changed nets without wiring``).

@@ -30,6 +30,20 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Hand-off views of release 1.2, written from the ECO's final database with
+# numbered port constraints (make views-eco, committed by make views-commit-eco)
+[[rebuilt]]
+committed = "views/1.2/*.lef"
+built = "build/oviedo_dss_eco/views/*.lef"
+
+[[rebuilt]]
+committed = "views/1.2/*.lib"
+built = "build/oviedo_dss_eco/views/*.lib"
+
+[[rebuilt]]
+committed = "views/1.2/*.sdc"
+built = "build/oviedo_dss_eco/views/*.sdc"
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]

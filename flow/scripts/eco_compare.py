@@ -132,14 +132,19 @@ def def_figures(arguments, lines, failures):
     deleted = sorted(set(old) - set(new))
     differing = set(rerouted) | set(reconnected) | set(created)
     outside = sorted(differing - changed)
-    lines.append(f"nets in the patch's list                  {len(changed)}")
+    patch_nets = {line.strip() for line in open(arguments.patch_nets) if line.strip()}
+    if not patch_nets <= changed:
+        failures.append("the routed nets leave out nets of the patch")
+    lines.append(f"nets in the patch's list                  {len(patch_nets)}")
+    lines.append(f"neighbours routed again by the stage      {len(changed - patch_nets)}"
+                 + (f"  ({', '.join(sorted(changed - patch_nets)[:12])})" if changed - patch_nets else ""))
     lines.append(f"nets new                                  {len(created)}")
     lines.append(f"nets with other pins                      {len(reconnected)}")
     lines.append(f"nets whose wiring differs from the start  {len(rerouted) + len(created)}")
-    lines.append(f"nets changed outside the list             {len(outside)}" + (f"  ({', '.join(outside[:8])})" if outside else ""))
+    lines.append(f"nets changed outside the routed list      {len(outside)}" + (f"  ({', '.join(outside[:8])})" if outside else ""))
     lines.append(f"nets removed                              {len(deleted)}")
     if outside:
-        failures.append(f"{len(outside)} nets changed outside the patch's list")
+        failures.append(f"{len(outside)} nets changed outside the routed list")
     if deleted:
         failures.append(f"{len(deleted)} nets removed")
     unrouted = sorted(name for name in changed if name in new and len(new[name][0]) > 1 and not new[name][1])
@@ -281,6 +286,7 @@ def main():
     parser.add_argument("--start-def", required=True)
     parser.add_argument("--final-def", required=True)
     parser.add_argument("--changed", required=True)
+    parser.add_argument("--patch-nets", required=True)
     parser.add_argument("--start-gds", required=True)
     parser.add_argument("--final-gds", required=True)
     parser.add_argument("--lyt", required=True)

@@ -11,3 +11,7 @@ foreach macro {fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
 read_def $::env(ECO_DRC_DEF)
 
 drt::check_drc -box $::env(ECO_DRC_BOX) -output_file $::env(ECO_DRC_REPORT)
+if {![file exists $::env(ECO_DRC_REPORT)]} {
+  puts stderr "ECO DRC ERROR: no report written to $::env(ECO_DRC_REPORT)"
+  exit 1
+}

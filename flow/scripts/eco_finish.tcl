@@ -77,16 +77,15 @@ report_design_area
 report_cell_usage
 sta::redirect_file_end
 
-# Router rules around the changed nets, in the start and now
-# The scratch session sees the held wires as special wiring, and the router
-# checks no corner spacing against those, so the area of the change is
-# checked again here with every net a regular one. The start is checked in
-# the same area, because only new violations count against the ECO.
+# Router rules around the routed nets, in the start and now
+# The area of every net whose wiring changed is checked again in a session of
+# its own making, and the start in the same area, because only new
+# violations count against the ECO.
 set area {}
 set paths [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
-set channel [open $layout/changed_nets.txt]
+set channel [open $layout/routed_nets.txt]
 while {[gets $channel name] >= 0} {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
@@ -107,7 +106,7 @@ while {[gets $channel name] >= 0} {
 }
 close $channel
 if {![llength $area]} {
-  puts stderr "ECO FINISH ERROR: no changed net has wiring"
+  puts stderr "ECO FINISH ERROR: no routed net has wiring"
   exit 1
 }
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -134,7 +133,8 @@ set status [catch {
   exec $::env(PYTHON_EXE) flow/scripts/eco_compare.py \
     --start-def $layout/start.def \
     --final-def $final/final.def \
-    --changed $layout/changed_nets.txt \
+    --changed $layout/routed_nets.txt \
+    --patch-nets $layout/changed_nets.txt \
     --start-gds $start_gds \
     --final-gds $final/final.gds \
     --lyt $final/klayout.lyt \

@@ -30,17 +30,21 @@ commits reached the clone while it built, each before the stage it changes
 `doc/release.rst`. Release 1.0 (run R1, commit c3c2688) stays as recorded
 there.
 
-**Release 1.2, in work, not signed off.** Release 1.2 adds a counter
-clear to 1.1 as a metal-only ECO on 1.1's routed database
-(`doc/release.rst`, section Release 1.2). On development run D1 (a clean
-rebuild of 1.1 whose views equal R2's byte for byte, with the ECO of commit
-d46d767 routed on it), the ECO configuration `oviedo_dss_eco` ended
-`SIGNOFF FAIL: 28 passed; failed: routing, drc, record`. Equivalence, gate
-simulation of the ten runs, LVS, `frozen` (no cell added, removed, moved or
-resized) and timing pass, with setup at SS +10.12 ps against +10.28 ps at
-the start and hold +2.82 ps against +2.86 ps. Routing and DRC fail on corner
-spacing between the new wires and the held ones
-(`runs/eco_counter_clear.rst`), so no release run of 1.2 exists.
+**Release 1.2, in work, not yet signed off by a release run.** Release
+1.2 adds a counter clear to 1.1 as a metal-only ECO on 1.1's routed
+database (`doc/release.rst`, section Release 1.2). On development run D2 (a
+clean build of commit 88c79a0 on the current host, with the ECO stage of
+this commit), sign-off of the ECO configuration `oviedo_dss_eco` had every
+check pass, `frozen`, `routing`, `drc` and `rebuilt` against the 1.2 views
+in `views/1.2/` included, and failed only on the stale pending rows of
+routing, drc and record, which are now removed; `--record` wrote its row
+to `runs/signoff.csv`. Setup at SS reads +9.58 ps against +9.60 ps at the
+start in the same build, hold +2.865 ps against +2.862 ps. Release 1.1 on
+the same build ended `SIGNOFF PASS oviedo_dss: 31 passed` with its Liberty
+models re-committed from D2, because the flow on this host gives models
+that differ from R2's (`runs/eco_counter_clear.rst`, Run D2). The
+uninterrupted clean-clone `make signoff` of both configurations is the
+release run still to come.
 
 Figures from run R2, by the sign-off command unless named otherwise:
 
@@ -113,7 +117,7 @@ placed database. It takes about 25 minutes on 8 threads. Single stages:
     make check-views    # abstract bands and Liberty against flat timing (check-views-broken: damaged copies)
     make pictures clock-figures   # layout and density pictures, clock-tree figures
     make eco-src eco-synth eco-csr-test   # release 1.2: patched copy, its synthesis, the counter-clear test
-    make eco-layout     # release 1.2: the netlist patch on 1.1's final database, routed with other wires held
+    make eco-layout     # release 1.2: the netlist patch on 1.1's final database, routed among the other wires
     make signoff        # every view, both sign-off configurations and the own checks
 
 The release run follows `make signoff` on the same build:
@@ -126,12 +130,13 @@ cache folder.
 
 ## Open items
 
-- Release 1.2: the ECO's routing leaves corner-spacing violations to held
-  wires (50 by the routing check, 17 by the kit's deck), which the router
-  does not check in its held session; the views of 1.2 with their
-  `[[rebuilt]]` entries, the record row and the uninterrupted clean-clone
-  release run of both configurations are still to come (`signoff/pending`,
-  `runs/eco_counter_clear.rst`).
+- Release 1.2: the uninterrupted clean-clone `make signoff` of this
+  commit, with its `--record` and `--release` runs, is still to come.
+- The flow's result depends on the host: on the current host two clean
+  builds agree byte for byte, but their Liberty models differ from R2's by
+  up to 0.58 ps and 5.3% on seven `scan_in` port capacitances, so the 1.1
+  models in `views/` were re-committed from run D2. A build on another host
+  may fail `rebuilt` again.
 
 - Clock latency rose by 22 ps at SS against 1.0: the low-power tree that
   meets the power target is slower, and the subtrees under the clock gates
