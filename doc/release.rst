@@ -54,45 +54,56 @@ access points. Masks changed: M1 to M6 and V1 to V5. The table below is
 still D1's, from before the routing was clean; no release run of 1.2 exists
 yet.
 
-.. list-table::
+.. list-table:: ECO targets on D2, sign-off's figures, start = 1.1 of the same build
    :header-rows: 1
 
-   * - Check
-     - Result
-   * - Bench on the patched RTL (ten runs), coverage, mutants
-     - pass: lines 98.65%, branches 97.62%, mutants 28 of 30 and control 19
-       of 20 (the three survivors of 1.1)
-   * - ``make eco-csr-test``, and the count-wins fault
-     - pass, and fails on the fault
-   * - ``make eco-patch-broken``
-     - ten bad patches refused, each with its own message
-   * - Full sign-off of ``oviedo_dss_eco`` on the try 5 database
-     - ``SIGNOFF FAIL d1_eco: 28 passed; failed: routing, drc, record; not
-       applicable: antenna, rebuilt, levels`` (``runs/eco_d1_signoff.txt``)
-   * - ``equiv``, ``rtl``, ``gatesim`` (ten runs), ``lvs``
-     - pass: the patched layout equals the patched RTL register by register
-   * - ``frozen`` and goals
-     - pass: cells added, removed, resized, moved 0; 93 nets rerouted (52
-       new, 41 that gained or lost pins); M7 to M9 unchanged
-   * - ``slack``, ``electrical``, ``clocks``
-     - pass: setup ``func`` SS / TT / FF +10.12 / +162.1 / +224.0 ps (start
-       +10.28 at SS, R2 +10.3 / +162.6 / +224.1), hold SS / TT / FF +13.4 /
-       +7.2 / +2.8 ps (start +2.86 at FF, R2 +13.5 / +7.2 / +2.9), the
-       clear's own paths +17.5 ps, which also bound ``shift`` at SS
-   * - ``power``, ``ir``
-     - pass: 49.60 mW as in R2, IR drop 2.50% (estimates)
-   * - ``routing`` and ``drc``
-     - fail: 13 corner-spacing violations on M2 and 37 on M3 between the new
-       wires and held wires, of which the kit's deck counts 5 on M2 and 12
-       on M3 (M2.S.6, M3.S.6)
-   * - ``record``
-     - fail: no row of the ECO configuration in ``runs/signoff.csv``
+   * - Figure
+     - Start (1.1, D2)
+     - 1.2 ECO (D2)
+     - R2 (1.1 release)
+   * - Cells added, removed, resized, moved
+     - 
+     - 0, 0, 0, 0
+     - 
+   * - Nets rerouted (``nets_rerouted``)
+     - 
+     - 95: 52 new, 41 that gained or lost pins, 2 neighbours
+     - 
+   * - Setup ``func`` SS / TT / FF (ps)
+     - +9.60 / +162.6 / +224.1
+     - +9.58 / +164.2 / +224.1
+     - +10.3 / +162.6 / +224.1
+   * - Setup ``shift`` SS (ps)
+     - +70.5
+     - +55.5 (the clear's paths)
+     - +70.5
+   * - Hold SS / TT / FF, both modes (ps)
+     - +13.47 / +7.17 / +2.862
+     - +13.46 / +7.15 / +2.865
+     - +13.5 / +7.2 / +2.9
+   * - Port-register skew (ps)
+     - 48.94
+     - 48.92
+     - 
+   * - IR drop (estimate), power
+     - 2.50%, 49.60 mW
+     - 2.50%, 49.60 mW
+     - 2.50%, 49.6 mW
+   * - Wire length (um)
+     - 300,292
+     - 301,852
+     - 300,294
    * - Masks changed
-     - M1 to M6 and V1 to V5; M7 to M9 and V6 to V8 unchanged
-   * - Not run
-     - the views of 1.2 and the own checks of ``make signoff`` on the ECO
-       database (scan shift, four-state on the patched RTL, spare check,
-       routing bands)
+     - 
+     - M1 to M6 and V1 to V5; V6 to V9 and M7 to M9 unchanged
+     - 
+
+Other checks on D2: bench on the patched RTL (ten runs), coverage and
+mutants pass (lines 98.65%, branches 97.62%, the three survivors of 1.1);
+``make eco-csr-test`` passes and fails on the count-wins fault; ``make
+eco-patch-broken`` refuses ten bad patches. The D1 sign-off of try 5
+(``runs/eco_d1_signoff.txt``) is kept as the record of the held-wiring
+method that failed on corner spacing.
 
 Known limits found in 1.2 work
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,6 +19,10 @@ foreach lef $lefs {
 read_def $layout/eco.def
 set block [ord::get_db_block]
 
+# The DEF carries no routing layers, so the database gets the flow's, as the
+# start has them.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 # dont_touch as in the start
 set channel [open $layout/dont_touch.txt]
 set marked 0
