@@ -545,7 +545,9 @@ dict for {key members} $groups {
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
-      if {$net ne "NULL" && [dict exists $chain_nets $net]} {
+      # A spare stays off the chains. One that a patch takes may read a
+      # chain net as a functional load, but it drives none.
+      if {$net ne "NULL" && [dict exists $chain_nets $net] && (!$taken || ![$iterm isInputSignal])} {
         incr on_chain
       }
       if {[$iterm isInputSignal]} {
