@@ -108,6 +108,19 @@ method that failed on corner spacing.
 Known limits found in 1.2 work
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* The ECO's other wires are not held as special wiring, as first planned:
+  the detailed router does not check corner spacing against such wiring,
+  and the held method never routed clean (run record Counter clear ECO,
+  section Run D2). The router now sees every wire as a regular net and may
+  move a neighbour where a violation needs it; two neighbours moved, and
+  ``nets_rerouted`` (95) counts them. M7 to M9 are compared against the
+  start by ``frozen`` and by the stage's own GDS comparison.
+* The flow's result depends on the host. Two clean builds on the current
+  host agree byte for byte, but their Liberty models differ from R2's, by
+  up to 0.58 ps in arcs and 5.3% on seven ``scan_in`` port capacitances, so
+  the 1.1 models in ``views/`` were re-committed from D2. A build on another
+  host may fail ``rebuilt`` again.
+
 * The router stages are meant to run on 8 threads whatever ``THREADS`` is,
   but ``OPENROAD`` is expanded when the Makefile is read, so ``make
   THREADS=N`` on the command line reaches them. The ECO's routing pins its

@@ -116,8 +116,8 @@ patch does what the patched RTL does. The misses are the corner-spacing
 violations above, which the kit's deck confirms (5 of M2.S.6 and 12 of
 M3.S.6), and the missing record row.
 
-What was not run
-----------------
+What was not run in D1
+----------------------
 
 The views of 1.2 were not built for the ECO database, and the own checks of
 ``make signoff`` (scan shift, four-state on the patched RTL, the spare check
@@ -213,3 +213,33 @@ global route; the global router took none of them as changed (``rerouting 0
 nets``), the detailed router routed the 41 old nets in their old guides and
 left the 52 new nets without wiring, and the stage's figures failed on it
 (``52 changed nets without wiring``).
+
+Sign-off and own checks on D2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of 1.2 were built from the try 12 database (``make views-eco``,
+2 minutes) and committed in ``views/1.2``. Sign-off of both configurations
+on D2, side by side at 7 jobs each::
+
+    SIGNOFF PASS oviedo_dss: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF FAIL oviedo_dss_eco (not signed off): 29 passed; failed: routing, drc, record; not applicable: antenna, levels
+
+The three failures of the ECO configuration were its own pending rows, for
+which nothing failed any more (``nothing fails under the pending row ...:
+remove the row``); ``--record`` wrote the ECO row. ``rebuilt`` passed 25 of
+25 items, ``frozen`` 12 of 12, ``routing`` with no marker and ``drc`` on the
+deck's 50 sampled windows. The targets of the ECO against 1.1 in the same
+build (sign-off's figures, ns): setup ``func`` SS 0.009575 against
+0.009603, hold SS / TT / FF 0.013461 / 0.007152 / 0.002865 against 0.013468
+/ 0.007167 / 0.002862, port-register skew 0.04892 against 0.04894, all
+within 0.5 ps; IR drop 2.50%.
+
+The own checks of ``make signoff`` ran on D2 as parallel targets. The 1.1
+checks and the ECO's fourstate, scan shift, routing bands and their broken
+copies, patch refusal, counter-clear test and its fault, and the 1.2 views
+checks with their broken copies passed. The spare check after the ECO
+failed twice, and each cause was fixed before the release run: the ECO
+database, built from a DEF, had no routing layers (the finish stage now
+sets the flow's), and the check counted six inputs of taken spares that
+read scan chain nets as functional loads (a taken spare may now read one,
+while any spare driving one still fails).

@@ -189,10 +189,26 @@ loaded before it.
      - 0
      - +2.8 (ECO database)
      - 0
-     - 39 corner-spacing (ECO database)
+     - 50 corner-spacing (ECO database, try 5)
      - 57,403 (1.1), 57,606 (patched RTL)
-     - 59,966 without taps, 51 spares taken by the ECO
+     - 59,966 without taps, 52 spares taken by the ECO
      - unchanged by the ECO
+   * - D2
+     - 88c79a0, clean clone on the current host, then the 1.2 ECO stage of
+       93640fa (try 12)
+     - 8
+     - delay-driven
+     - 1.1 to GDS and views in 52 minutes, full sign-off of both
+       configurations, ``--record`` of the ECO; a second clean build (D4)
+       equal byte for byte
+     - +9.60 (1.1), +9.58 (ECO)
+     - 0
+     - +2.862 (1.1), +2.865 (ECO) at FF
+     - 0
+     - 0 (both)
+     - 57,395 (1.1), 57,598 (patched RTL)
+     - 59,966 without taps, 52 spares taken by the ECO
+     - 8,039 of cells, 23,122 die, unchanged by the ECO
 
 Records
 -------
@@ -207,5 +223,5 @@ Records
   release 1.1.
 * ``hold_study.rst``, ``clocks.rst`` and ``abc_trial.rst``: the hold, clock
   tree and ABC studies of release 1.1.
-* ``eco_counter_clear.rst``: run D1, the counter clear of release 1.2 as a
-  metal-only ECO on a rebuild of 1.1.
+* ``eco_counter_clear.rst``: runs D1 and D2, the counter clear of release
+  1.2 as a metal-only ECO on a rebuild of 1.1.
