@@ -243,3 +243,7 @@ database, built from a DEF, had no routing layers (the finish stage now
 sets the flow's), and the check counted six inputs of taken spares that
 read scan chain nets as functional loads (a taken spare may now read one,
 while any spare driving one still fails).
+
+``d2_eco_layout.png`` is the layout picture of D2's ECO database (``make
+pictures RECORDS_DEF=build/oviedo_dss_eco/final/final.def``): the same
+placement as 1.1, since no cell moved.
