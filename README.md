@@ -34,15 +34,15 @@ there.
 1.2 adds a counter clear to 1.1 as a metal-only ECO on 1.1's routed
 database (`doc/release.rst`, section Release 1.2). On development run D2 (a
 clean build of commit 88c79a0 on the current host, with the ECO stage of
-this commit), sign-off of the ECO configuration `oviedo_dss_eco` had every
-check pass, `frozen`, `routing`, `drc` and `rebuilt` against the 1.2 views
-in `views/1.2/` included, and failed only on the stale pending rows of
-routing, drc and record, which are now removed; `--record` wrote its row
-to `runs/signoff.csv`. Setup at SS reads +9.58 ps against +9.60 ps at the
-start in the same build, hold +2.865 ps against +2.862 ps. Release 1.1 on
-the same build ended `SIGNOFF PASS oviedo_dss: 31 passed` with its Liberty
-models re-committed from D2, because the flow on this host gives models
-that differ from R2's (`runs/eco_counter_clear.rst`, Run D2). The
+commit 8f91b0a), sign-off of the ECO configuration ended `SIGNOFF PASS
+oviedo_dss_eco: 32 passed; not applicable: antenna, levels`, with
+`frozen`, `routing`, `drc`, `rebuilt` against the 1.2 views in
+`views/1.2/` and `record` against its row in `runs/signoff.csv`. Setup at
+SS reads +9.58 ps against +9.60 ps at the start in the same build, hold
++2.865 ps against +2.862 ps. Release 1.1 on the same build ended `SIGNOFF
+PASS oviedo_dss: 31 passed` with its Liberty models re-committed from D2,
+because the flow on this host gives models that differ from R2's
+(`runs/eco_counter_clear.rst`, Run D2). The
 uninterrupted clean-clone `make signoff` of both configurations is the
 release run still to come.
 
