@@ -54,49 +54,64 @@ access points. Masks changed: M1 to M6 and V1 to V5. The table below is
 still D1's, from before the routing was clean; no release run of 1.2 exists
 yet.
 
-.. list-table:: ECO targets on D2, sign-off's figures, start = 1.1 of the same build
+.. list-table:: ECO targets, sign-off's figures; start = 1.1 of the same build
    :header-rows: 1
 
    * - Figure
-     - Start (1.1, D2)
-     - 1.2 ECO (D2)
+     - Start (1.1, R3)
+     - 1.2 ECO (R3)
+     - 1.2 ECO (D2; start +9.60 SS)
      - R2 (1.1 release)
    * - Cells added, removed, resized, moved
      - 
+     - 0, 0, 0, 0
      - 0, 0, 0, 0
      - 
    * - Nets rerouted (``nets_rerouted``)
      - 
      - 95: 52 new, 41 that gained or lost pins, 2 neighbours
+     - 95
      - 
    * - Setup ``func`` SS / TT / FF (ps)
-     - +9.60 / +162.6 / +224.1
+     - +10.28 / +162.0 / +224.1
+     - +10.25 / +162.5 / +222.5
      - +9.58 / +164.2 / +224.1
      - +10.3 / +162.6 / +224.1
    * - Setup ``shift`` SS (ps)
      - +70.5
-     - +55.5 (the clear's paths)
+     - +56.3 (the clear's paths)
+     - +55.5
      - +70.5
    * - Hold SS / TT / FF, both modes (ps)
      - +13.47 / +7.17 / +2.862
+     - +13.46 / +7.15 / +2.865
      - +13.46 / +7.15 / +2.865
      - +13.5 / +7.2 / +2.9
    * - Port-register skew (ps)
      - 48.94
      - 48.92
+     - 48.92
      - 
    * - IR drop (estimate), power
      - 2.50%, 49.60 mW
      - 2.50%, 49.60 mW
+     - 2.50%, 49.60 mW
      - 2.50%, 49.6 mW
    * - Wire length (um)
-     - 300,292
+     - 300,294
+     - 301,854
      - 301,852
      - 300,294
    * - Masks changed
      - 
      - M1 to M6 and V1 to V5; V6 to V9 and M7 to M9 unchanged
+     - the same
      - 
+
+Every ECO target holds in R3: no cell added, removed, moved or resized;
+setup at SS 0.03 ps and hold at SS and TT 0.01 to 0.02 ps below the start,
+within the 0.5 ps allowed; hold at FF and the port-register skew slightly
+better; IR drop 2.50%, under 3%.
 
 Other checks on D2: bench on the patched RTL (ten runs), coverage and
 mutants pass (lines 98.65%, branches 97.62%, the three survivors of 1.1);
@@ -115,12 +130,13 @@ Known limits found in 1.2 work
   move a neighbour where a violation needs it; two neighbours moved, and
   ``nets_rerouted`` (95) counts them. M7 to M9 are compared against the
   start by ``frozen`` and by the stage's own GDS comparison.
-* The flow's result depends on the host. Two clean builds on the current
-  host agree byte for byte, but their Liberty models differ from R2's, by
-  up to 0.58 ps in arcs and 5.3% on seven ``scan_in`` port capacitances, so
-  the 1.1 models in ``views/`` were re-committed from D2. A build on another
-  host may fail ``rebuilt`` again.
-
+* The flow does not repeat exactly from the same inputs. Clean builds
+  gave at least two results: D2 and D4 agreed with each other, R2 and R3 in
+  the scan_in port area with each other; the 1.1 ECO stage names two hold
+  buffers in the other order, and nearby routes follow. The Liberty models
+  then differ by up to 0.58 ps in arcs and 5.3% on seven ``scan_in`` port
+  capacitances, over ``rebuilt``'s 1% bar, while the LEF and the SDCs stay
+  equal. The committed models are R3's; a rebuild can fail ``rebuilt``.
 * The router stages are meant to run on 8 threads whatever ``THREADS`` is,
   but ``OPENROAD`` is expanded when the Makefile is read, so ``make
   THREADS=N`` on the command line reaches them. The ECO's routing pins its

@@ -144,8 +144,11 @@ in its arcs and by up to 5.3% in the capacitance of seven ``scan_in`` ports.
 Sign-off of 1.1 on D2 gave ``SIGNOFF FAIL oviedo_dss: 30 passed; failed:
 rebuilt`` on those seven capacitances, with ``record`` passing (setup at SS
 +9.6 ps against R2's +10.3, hold +2.862 ps as in R2, wire length and power
-as in R2). The flow's result therefore depends on the host, and the 1.1
-models in ``views/`` are now D2's; R2's stay at commit 78ae1d9.
+as in R2). The 1.1 models in ``views/`` were therefore taken from D2 at
+first. Release run R3 later gave R2's scan_in capacitances again on the
+same host, so the flow does not repeat exactly from run to run (two results
+seen so far), rather than from host to host; the committed models are now
+R3's (run record of R3 in ``release.rst``).
 
 Routing
 ~~~~~~~

@@ -100,3 +100,33 @@ passed (31 checks, 40 minutes), ``signoff run --record`` passed and wrote
 ``runs/signoff.csv`` (78ae1d9), and ``signoff run --release`` on 78ae1d9
 passed (31 checks, 16 minutes). The own checks passed and each damaged copy
 failed. Figures are in the release notes.
+
+Release run R3
+==============
+
+Run R3 built release 1.1 and the 1.2 ECO in a fresh clone (``/work/r3``)
+of commit 8f91b0a with an empty ``build/``, by one uninterrupted ``make
+signoff`` at 8 threads (02:59 to 04:30, 91 minutes; no commit was pulled).
+The 1.1 flow took 46 minutes, the ECO stage two attempts (the second routes
+``scan_en_leaf_96`` again for a pin that lost its access points), as in D2.
+Result::
+
+    SIGNOFF FAIL oviedo_dss (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+    SIGNOFF FAIL oviedo_dss_eco (not signed off): 31 passed; failed: rebuilt; not applicable: antenna, levels
+    Own checks: 18 of 18 PASS
+
+Both configurations failed only ``rebuilt``, on the Liberty models that
+had been committed from development run D2: seven or eight ``scan_in``
+port capacitances differ by more than 1% (D2 0.8865 fF against R3
+0.9314 fF at ``scan_in[13]``, SS). R3's 1.1 figures equal R2's (setup SS
++10.278 ps, hold +2.862 ps, wire length 300,294 um), and R3's scan_in
+capacitances equal R2's committed ones, while D2 and a second build D4
+agreed with each other. The flow therefore gives one of at least two
+results from the same inputs on the same host: the ECO stage of 1.1 names
+two hold buffers in the other order (``hold3967``, ``hold3968``), and the
+routes near them and the scan_in ports follow. The LEF and every SDC,
+numbered ones included, were equal.
+
+R3's own views were then committed (``views/`` and ``views/1.2/``), as R2's
+were, and ``signoff run --record`` and ``--release`` ran on R3's build; see
+the release notes for their result.

@@ -27,7 +27,7 @@ oviedo_dss_eco,hold_slack_ns,0.002865
 oviedo_dss_eco,max_delays_ns,14.1663
 oviedo_dss_eco,period_ns,0.8333
 oviedo_dss_eco,power_mw,49.6011
-oviedo_dss_eco,setup_slack_ns,0.009575
+oviedo_dss_eco,setup_slack_ns,0.010249
 oviedo_dss_eco,synth_cells,57598
 oviedo_dss_eco,timed_endpoints,33142
-oviedo_dss_eco,wire_length_um,301852
+oviedo_dss_eco,wire_length_um,301854
