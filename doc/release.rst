@@ -6,10 +6,13 @@ is the current one. It has the function, ports, clocks, modes, outline and
 pins of release 1.0 and takes back clock power and hold buffers that 1.0
 spent, with spare cells for later metal-only ECOs. Release 1.0 stays
 buildable from its own commit. Release 1.2 adds a counter clear to 1.1 in
-metal only and is not signed off yet.
+metal only. On run R3, ``signoff run --release`` passes both configurations
+(after R3's views were committed), while R3's uninterrupted ``make
+signoff`` failed only ``rebuilt``, on models committed from another build
+(run record Release run R3).
 
-Release 1.2 (in work)
----------------------
+Release 1.2 (run R3)
+--------------------
 
 Change
 ~~~~~~

@@ -127,6 +127,11 @@ two hold buffers in the other order (``hold3967``, ``hold3968``), and the
 routes near them and the scan_in ports follow. The LEF and every SDC,
 numbered ones included, were equal.
 
-R3's own views were then committed (``views/`` and ``views/1.2/``), as R2's
-were, and ``signoff run --record`` and ``--release`` ran on R3's build; see
-the release notes for their result.
+R3's own views were then committed (``views/`` and ``views/1.2/``, commit
+9be27c5), as R2's were, and on R3's build ``signoff run --record`` ended
+``SIGNOFF PASS`` on both configurations (30 and 31 passed, record not
+applicable while recording) and wrote both rows of ``runs/signoff.csv``;
+``signoff run --release`` then ended ``SIGNOFF PASS oviedo_dss: 31 passed``
+and ``SIGNOFF PASS oviedo_dss_eco: 32 passed; not applicable: antenna,
+levels``. Verdict lines and the own checks are in ``r3_signoff.txt``. The
+uninterrupted ``make signoff`` itself did not pass, for the reason above.

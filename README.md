@@ -30,7 +30,7 @@ commits reached the clone while it built, each before the stage it changes
 `doc/release.rst`. Release 1.0 (run R1, commit c3c2688) stays as recorded
 there.
 
-**Release 1.2: release run R3.** Release 1.2 adds a counter clear to 1.1
+**Release 1.2: release run R3, `--release` passing, `make signoff` failing `rebuilt` only.** Release 1.2 adds a counter clear to 1.1
 as a metal-only ECO on 1.1's routed database (`doc/release.rst`, section
 Release 1.2). Run R3, one uninterrupted `make signoff` in a clean clone of
 commit 8f91b0a, passed all 18 own checks and every sign-off check of both
@@ -40,7 +40,11 @@ repeat exactly (`runs/release.rst`, Release run R3). R3's own views were
 then committed in `views/` and `views/1.2/`, and on R3's build `signoff run
 --record` ended `SIGNOFF PASS oviedo_dss: 30 passed` and `SIGNOFF PASS
 oviedo_dss_eco: 31 passed` (not applicable: antenna, levels, record, and
-frozen for 1.1), writing both configurations' rows of `runs/signoff.csv`.
+frozen for 1.1), writing both configurations' rows of `runs/signoff.csv`,
+and `signoff run --release` ended `SIGNOFF PASS oviedo_dss: 31 passed` and
+`SIGNOFF PASS oviedo_dss_eco: 32 passed; not applicable: antenna, levels`
+(`runs/r3_signoff.txt`). An uninterrupted `make signoff` that passes
+`rebuilt` as well is still open.
 The ECO adds, removes, moves and resizes no cell, reroutes 95 nets, and
 reads setup at SS +10.25 ps against +10.28 ps at the start, hold +2.865 ps
 against +2.862 ps, port-register skew 48.92 against 48.94 ps, IR drop
