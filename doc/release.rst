@@ -53,9 +53,11 @@ start of the same build and hold +2.865 ps against +2.862 ps; it failed only
 on the pending rows that it no longer needed, which are removed. 95 nets
 changed their wiring: the 93 of the patch, ``net1497``, which the router
 moved, and ``scan_en_leaf_96``, routed again for a pin that had lost its
-access points. Masks changed: M1 to M6 and V1 to V5. The table below is
-still D1's, from before the routing was clean; no release run of 1.2 exists
-yet.
+access points. Masks changed: M1 to M6 and V1 to V5. Release run R3
+repeated this on a clean clone: its ``make signoff`` failed only
+``rebuilt``, and after R3's views were committed ``--record`` and
+``--release`` passed both configurations (run record Release run R3). The
+table gives R3's figures, with D2's and R2's beside.
 
 .. list-table:: ECO targets, sign-off's figures; start = 1.1 of the same build
    :header-rows: 1
