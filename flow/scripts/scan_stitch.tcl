@@ -66,7 +66,17 @@ dict for {chain order} $chains {
 }
 
 # Drop the tie cells that drove nothing else
-foreach net [lsort -unique $stale_nets] {
+# The nets are visited in name order. A freed cell's slot goes to the next
+# new cell, so the order of removal decides the ids, and with them the order
+# in which later stages visit the scan port buffers. Sorted as handles, the
+# list followed the heap addresses, which change from run to run: two builds
+# of one commit then routed differently.
+set stale {}
+foreach net $stale_nets {
+  dict set stale [$net getName] $net
+}
+foreach name [lsort [dict keys $stale]] {
+  set net [dict get $stale $name]
   if {[llength [$net getBTerms]] > 0} continue
   set loads 0
   foreach iterm [$net getITerms] {
