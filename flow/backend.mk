@@ -77,10 +77,14 @@ OWN_CHECKS := fourstate scanshift floorplan routing routing-broken views views-b
   eco-patch-broken eco-csr-test eco-csr-broken eco-views eco-views-broken
 
 # One own check: name, command. Its output goes to its log, and PASS or FAIL
-# to its result.
-own_check = mkdir -p $(OWN); rm -f $(OWN)/$(1).result; \
+# to its result. Under make -n the line would still run, since it calls
+# $(MAKE), and a sub-make that only prints would leave a PASS: a dry run
+# writes no result and says so.
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+own_check = $(if $(dry_run),echo "dry run: own check $(1) not run; no result written", \
+  mkdir -p $(OWN); rm -f $(OWN)/$(1).result; \
   if { $(2); } > $(OWN)/$(1).log 2>&1; then echo "PASS  $(1)" > $(OWN)/$(1).result; \
-  else echo "FAIL  $(1)  (log in $(OWN)/$(1).log)" > $(OWN)/$(1).result; exit 1; fi
+  else echo "FAIL  $(1)  (log in $(OWN)/$(1).log)" > $(OWN)/$(1).result; exit 1; fi)
 
 .PHONY: signoff-checks own-checks $(addprefix own-,$(OWN_CHECKS))
 # The flow of 1.1 is built first, so that the sub-make of views-eco and this
@@ -95,7 +99,7 @@ signoff:
 signoff-checks:
 	mkdir -p build/signoff
 	rm -rf $(OWN)
-	status=0; \
+	$(if $(dry_run),echo "dry run: sign-off and own checks not run"; exit 0;) status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(DESIGN).log 2>&1 & base=$$!; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) \
