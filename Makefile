@@ -11,7 +11,7 @@ PLACE := $(BUILD)/place
 
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
-OPENROAD := openroad -no_init -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
 
 # The platform sets its own list, so this one goes on ORFS's command line.
 # DFFHQx4 has no scan twin.

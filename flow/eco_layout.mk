@@ -8,9 +8,10 @@ ECO_START_GDS ?= $(BUILD)/final/final.gds
 ECO_NETLIST_PATCH ?= eco/counter_clear.eco
 ECO_SCRIPTS := flow/scripts/eco_connect.tcl flow/scripts/eco_nets.py flow/scripts/eco_route.tcl
 # The detailed router's result depends on its thread count, so it runs on 8
-# threads whatever THREADS is. OPENROAD is expanded when the Makefile is read,
-# so a target-specific THREADS would not reach it.
+# threads whatever THREADS is, named here once for the routing attempts. The
+# patch and the final database are written on 8 threads as well.
 ECO_ROUTER := openroad -no_init -exit -threads 8
+$(ECO_LAYOUT)/eco.def $(ECO_FINAL)/final.gds: override THREADS := 8
 
 .PHONY: eco-layout eco-patch-broken
 
