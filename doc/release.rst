@@ -26,7 +26,10 @@ reset value, so per-run counts needed a full reload of the settings.
 
 The change is made the way a released block is changed. Release 1.1's RTL,
 design file, model, cases and testbench stay as they are, and ``make``
-rebuilds 1.1's database unchanged. The RTL, interface specification, model,
+rebuilds 1.1's database. One 1.1 flow script changed, for repeatability
+alone: scan stitching removes the ``scan_out`` tie cells in name order
+(Known limits, below). The 1.1 database that R4 rebuilt with it has the
+same final DEF as R3's, and the same hand-off views. The RTL, interface specification, model,
 case generator and testbench change is ``eco/counter_clear.patch``, which
 ``make eco-src`` applies to a copy in ``build/oviedo_dss_eco/src``. The
 layout change is ``eco/counter_clear.eco``, a netlist patch on 1.1's routed
@@ -135,17 +138,20 @@ Known limits found in 1.2 work
   move a neighbour where a violation needs it; two neighbours moved, and
   ``nets_rerouted`` (95) counts them. M7 to M9 are compared against the
   start by ``frozen`` and by the stage's own GDS comparison.
-* The flow does not repeat exactly from the same inputs. Clean builds
-  gave at least two results: D2 and D4 agreed with each other, R2 and R3 in
-  the scan_in port area with each other; the 1.1 ECO stage names two hold
-  buffers in the other order, and nearby routes follow. The Liberty models
-  then differ by up to 0.58 ps in arcs and 5.3% on seven ``scan_in`` port
-  capacitances, over ``rebuilt``'s 1% bar, while the LEF and the SDCs stay
-  equal. The committed models are R3's; a rebuild can fail ``rebuilt``.
-* The router stages are meant to run on 8 threads whatever ``THREADS`` is,
-  but ``OPENROAD`` is expanded when the Makefile is read, so ``make
-  THREADS=N`` on the command line reaches them. The ECO's routing pins its
-  threads through ``ECO_ROUTER`` instead.
+* Up to commit 3e52ff4 the flow did not repeat exactly from the same
+  inputs: D2 and D4 agreed with each other, R2 and R3 with each other, and
+  their Liberty models differed by up to 5.3% on seven ``scan_in`` port
+  capacitances, over ``rebuilt``'s 1% bar. Scan stitching removed the
+  ``scan_out`` tie cells in the order of their handles' heap addresses, and
+  the ids that the next new cells took, and then track assignment, followed
+  (run record Cause of the run-to-run variation). The cells are now removed
+  in name order, and two builds of 3e52ff4 in different clones and
+  environments were byte-equal. Other orders that follow addresses inside
+  the tools were not searched for.
+* ``make THREADS=N`` on the command line used to reach the routing stages,
+  since ``OPENROAD`` was expanded when the Makefile was read; it is now
+  expanded at use, so those stages and the ECO layout run on 8 threads
+  whatever ``THREADS`` is.
 * The numbered port SDCs of 1.2 take the reference register that
   ``at_mean_arrival`` finds with the SPEF read before the SDC. Read the other
   way round, it picks another register, and the core port budgets move by

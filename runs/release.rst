@@ -135,3 +135,35 @@ applicable while recording) and wrote both rows of ``runs/signoff.csv``;
 and ``SIGNOFF PASS oviedo_dss_eco: 32 passed; not applicable: antenna,
 levels``. Verdict lines and the own checks are in ``r3_signoff.txt``. The
 uninterrupted ``make signoff`` itself did not pass, for the reason above.
+
+Cause of the run-to-run variation
+=================================
+
+After R3, the cell ids of D4's and R3's databases were listed stage by stage
+(each cell's id, name, master, place and orientation; each net's pin ids).
+Up to routing only the placed database differed, and only in ids: the 16
+``scan_in`` port buffers held the same 16 ids in another order, while the
+DEFs written from the two placed databases were equal. The ids were those
+of the tie cells on the ``scan_out`` ports, which scan stitching removes.
+It visited their nets sorted as Tcl handles, whose text holds a heap
+address, so the order of removal, and with it the ids that the next new
+cells took, followed the heap layout of the run. The clock tree and the
+global route guides were equal; track assignment then placed one vertical
+wire more in D4 (21,699 against 21,698), and the routes, the hold buffers
+of the 1.1 ECO stage and the ``scan_in`` capacitances followed.
+
+Commit 3e52ff4 removes the tie cells in net-name order. Two clean clones of
+it were built side by side at 8 threads: run R4 by ``make signoff`` in
+``/work/r4``, and a second build by ``make finish`` and the views in
+``/work/detb``, whose build folder's real path is 20 characters longer, with
+a 3,000-character variable added to the environment, which moves the heap.
+Their placed, clock-tree, routed, 1.1 ECO-stage and final databases were
+byte-equal, as were the final DEF, netlist and the 17 hand-off files of 1.1
+(the SPEF and GDS differ only in their date fields). R4's final DEF also equals R3's, and its 1.1 Liberty models, LEF
+and SDCs equal the committed ones from R3 byte for byte.
+
+The ECO layout of 1.2 repeated as well: both builds routed
+``scan_en_leaf_96`` again in a second attempt, and their ECO databases,
+DEF, netlist, rerouted-net lists and the 25 hand-off files of 1.2 were
+equal; R4's ECO DEF equals R3's, and its 1.2 views equal the committed
+ones.
