@@ -1,17 +1,15 @@
 OVIEDO-DSS releases
 ===================
 
-Two releases of the seeder slice exist, and a third is in work. Release 1.1
-is the current one. It has the function, ports, clocks, modes, outline and
-pins of release 1.0 and takes back clock power and hold buffers that 1.0
-spent, with spare cells for later metal-only ECOs. Release 1.0 stays
-buildable from its own commit. Release 1.2 adds a counter clear to 1.1 in
-metal only. On run R3, ``signoff run --release`` passes both configurations
-(after R3's views were committed), while R3's uninterrupted ``make
-signoff`` failed only ``rebuilt``, on models committed from another build
-(run record Release run R3).
+Three releases of the seeder slice exist. Release 1.2 is the current one:
+release 1.1 with a counter clear added in metal only, signed off on run R5,
+an uninterrupted ``make signoff`` of a clean clone that rebuilt 1.1 and the
+ECO (run record Release run R5). Release 1.1 has the function, ports,
+clocks, modes, outline and pins of release 1.0 and takes back clock power
+and hold buffers that 1.0 spent, with spare cells for later metal-only
+ECOs. Release 1.0 stays buildable from its own commit.
 
-Release 1.2 (run R3)
+Release 1.2 (run R5)
 --------------------
 
 Change
@@ -28,9 +26,9 @@ The change is made the way a released block is changed. Release 1.1's RTL,
 design file, model, cases and testbench stay as they are, and ``make``
 rebuilds 1.1's database. One 1.1 flow script changed, for repeatability
 alone: scan stitching removes the ``scan_out`` tie cells in name order
-(Known limits, below). The 1.1 database that R4 rebuilt with it has the
-same final DEF as R3's, and the same hand-off views. The RTL, interface specification, model,
-case generator and testbench change is ``eco/counter_clear.patch``, which
+(Known limits, below). The 1.1 databases that R4 and R5 rebuilt with it
+have the same final DEF as R3's, and the same hand-off views. The RTL,
+interface specification, model, case generator and testbench change is ``eco/counter_clear.patch``, which
 ``make eco-src`` applies to a copy in ``build/oviedo_dss_eco/src``. The
 layout change is ``eco/counter_clear.eco``, a netlist patch on 1.1's routed
 database that takes 52 spare cells and moves 198 input pins of existing
@@ -46,28 +44,26 @@ moved cell.
 Status
 ~~~~~~
 
-On development run D2 (run record Counter clear ECO, runs D1 and D2,
-section Run D2), with the routing stage of try 12, sign-off of the ECO
-configuration had every check pass: ``rebuilt`` against ``views/1.2``,
-``frozen``, ``routing`` (0 markers), ``drc``, ``lvs``, ``equiv``,
-``gatesim`` of the ten runs, ``slack``, ``electrical``, ``clocks``,
-``power`` and ``ir``, with setup at SS +9.58 ps against +9.60 ps at the
-start of the same build and hold +2.865 ps against +2.862 ps; it failed only
-on the pending rows that it no longer needed, which are removed. 95 nets
-changed their wiring: the 93 of the patch, ``net1497``, which the router
-moved, and ``scan_en_leaf_96``, routed again for a pin that had lost its
-access points. Masks changed: M1 to M6 and V1 to V5. Release run R3
-repeated this on a clean clone: its ``make signoff`` failed only
-``rebuilt``, and after R3's views were committed ``--record`` and
-``--release`` passed both configurations (run record Release run R3). The
-table gives R3's figures, with D2's and R2's beside.
+Release run R5, one uninterrupted ``make signoff`` of a clean clone of
+commit bf3d784, rebuilt 1.1 and the ECO and ended ``SIGNOFF PASS`` on both
+configurations (31 and 32 checks passed), ``frozen`` among them for the
+ECO, with all 18 own checks passing; ``--record`` on its build and
+``--release`` then passed both (run record Release run R5). 95 nets changed
+their wiring: the 93 of the patch, ``net1497``, which the router moved, and
+``scan_en_leaf_96``, routed again for a pin that had lost its access points.
+Masks changed: M1 to M6 and V1 to V5. The ECO was developed on run D2 (run
+record Counter clear ECO, section Run D2). Release run R3 failed only
+``rebuilt``, because the flow did not yet repeat; R3, R4 and R5 have
+byte-equal final DEFs of 1.1 and of the ECO, so the R5 column stands for
+all three. D2's figures, from the other result of the unrepaired flow, and
+R2's are beside.
 
 .. list-table:: ECO targets, sign-off's figures; start = 1.1 of the same build
    :header-rows: 1
 
    * - Figure
-     - Start (1.1, R3)
-     - 1.2 ECO (R3)
+     - Start (1.1, R5)
+     - 1.2 ECO (R5)
      - 1.2 ECO (D2; start +9.60 SS)
      - R2 (1.1 release)
    * - Cells added, removed, resized, moved
@@ -116,13 +112,13 @@ table gives R3's figures, with D2's and R2's beside.
      - the same
      - 
 
-Every ECO target holds in R3: no cell added, removed, moved or resized;
+Every ECO target holds in R5: no cell added, removed, moved or resized;
 setup at SS 0.03 ps and hold at SS and TT 0.01 to 0.02 ps below the start,
 within the 0.5 ps allowed; hold at FF and the port-register skew slightly
 better; IR drop 2.50%, under 3%.
 
-Other checks on D2: bench on the patched RTL (ten runs), coverage and
-mutants pass (lines 98.65%, branches 97.62%, the three survivors of 1.1);
+Other checks, on D2 and again in R3 to R5: bench on the patched RTL (ten
+runs), coverage and mutants pass (lines 98.65%, branches 97.62%, the three survivors of 1.1);
 ``make eco-csr-test`` passes and fails on the count-wins fault; ``make
 eco-patch-broken`` refuses ten bad patches. The D1 sign-off of try 5
 (``runs/eco_d1_signoff.txt``) is kept as the record of the held-wiring
@@ -145,8 +141,8 @@ Known limits found in 1.2 work
   ``scan_out`` tie cells in the order of their handles' heap addresses, and
   the ids that the next new cells took, and then track assignment, followed
   (run record Cause of the run-to-run variation). The cells are now removed
-  in name order, and two builds of 3e52ff4 in different clones and
-  environments were byte-equal. Other orders that follow addresses inside
+  in name order: two builds of 3e52ff4 in different clones and
+  environments, and R5's build of bf3d784, were byte-equal. Other orders that follow addresses inside
   the tools were not searched for.
 * ``make THREADS=N`` on the command line used to reach the routing stages,
   since ``OPENROAD`` was expanded when the Makefile was read; it is now

@@ -247,6 +247,8 @@ sets the flow's), and the check counted six inputs of taken spares that
 read scan chain nets as functional loads (a taken spare may now read one,
 while any spare driving one still fails).
 
-``d2_eco_layout.png`` is the layout picture of D2's ECO database (``make
-pictures RECORDS_DEF=build/oviedo_dss_eco/final/final.def``): the same
-placement as 1.1, since no cell moved.
+``r5_eco_layout.png`` is the layout picture of the ECO database of release
+run R5 (``flow/scripts/image.py`` on its ECO DEF, as ``make pictures
+RECORDS_DEF=build/oviedo_dss_eco/final/final.def`` runs it), byte-equal to
+the one drawn from D2's: the same placement as 1.1, since no cell moved,
+and the picture draws cells, not wires.

@@ -167,3 +167,54 @@ The ECO layout of 1.2 repeated as well: both builds routed
 DEF, netlist, rerouted-net lists and the 25 hand-off files of 1.2 were
 equal; R4's ECO DEF equals R3's, and its 1.2 views equal the committed
 ones.
+
+Run R4's own verdicts (``make signoff``, 05:32 to 07:33, 120 minutes with
+the second build beside it) were::
+
+    SIGNOFF PASS oviedo_dss: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS oviedo_dss_eco: 32 passed; not applicable: antenna, levels
+    Own checks: 18 of 18 PASS
+
+``rebuilt`` passed on both configurations against the committed views, and
+``record`` against the rows that R3 wrote. Its figures equal R3's: 1.1
+setup at SS +10.278 ps, hold +2.862 ps, wire length 300,294 um; the ECO
++10.249 ps, +2.865 ps and 301,854 um (the final DEFs of both are byte-equal
+to R3's).
+
+Release run R5
+==============
+
+Run R5 built release 1.1 and the 1.2 ECO in a fresh clone (``/work/r5``)
+of commit bf3d784, which holds the repeatability fix, with an empty
+``build/``, by one uninterrupted ``make signoff`` at 8 threads (07:24 to
+09:02, 98 minutes; no commit was pulled). Result::
+
+    SIGNOFF PASS oviedo_dss: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS oviedo_dss_eco: 32 passed; not applicable: antenna, levels
+    Own checks: 18 of 18 PASS
+
+Its final databases, DEFs and netlists of 1.1 and of the ECO, and all 42
+hand-off files, are byte-equal to R4's, and so to R3's DEFs and to the
+committed views. Its 1.1 figures are R2's: setup at SS +10.278 ps, hold
++2.862 ps at FF, 57,395 synthesized cells, 23,122 um2 die, wire length
+300,294 um, 49.6 mW. The ECO reads setup at SS +10.249 ps, hold +2.865 ps,
+wire length 301,854 um, 49.601 mW.
+
+``signoff run --record`` on R5's build (09:05 to 09:20, both configurations
+side by side) ended ``SIGNOFF PASS oviedo_dss: 30 passed`` and ``SIGNOFF
+PASS oviedo_dss_eco: 31 passed`` (not applicable: antenna, levels, record,
+and frozen for 1.1). It rewrote ``runs/signoff.csv`` with the same content
+that R3 had recorded, so commit bf3d784 already holds R5's rows, and the
+release runs were made on R5's build at that commit.
+
+``signoff run --release`` on R5's build at commit bf3d784 (09:21 to 09:36,
+both side by side) ended ``SIGNOFF PASS oviedo_dss: 31 passed; not
+applicable: frozen, antenna, levels`` and ``SIGNOFF PASS oviedo_dss_eco: 32
+passed; not applicable: antenna, levels``, with ``frozen`` passing on the
+ECO (12 of 12 items). Verdict lines, figures and the own checks are in
+``r5_signoff.txt``. Release 1.2 is commit bf3d784; later commits add
+records only.
+
+``make ci THREADS=4``, the test command, passed in a clean clone of
+bf3d784 with an empty ``HOME`` in 15 minutes (run by hand beside R5,
+without the package installation of ``.ci/run``).

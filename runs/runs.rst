@@ -209,6 +209,50 @@ loaded before it.
      - 57,395 (1.1), 57,598 (patched RTL)
      - 59,966 without taps, 52 spares taken by the ECO
      - 8,039 of cells, 23,122 die, unchanged by the ECO
+   * - R3
+     - 8f91b0a, clean clone
+     - 8
+     - delay-driven
+     - ``make signoff`` of 1.1 and the ECO in 91 minutes: every check but
+       ``rebuilt`` (models from D2); ``--record`` and ``--release`` after
+       its views were committed
+     - +10.28 (1.1), +10.25 (ECO)
+     - 0
+     - +2.862 (1.1), +2.865 (ECO) at FF
+     - 0
+     - 0 (both)
+     - 57,395 (1.1), 57,598 (patched RTL)
+     - 59,966 without taps, 52 spares taken by the ECO
+     - 8,039 of cells, 23,122 die, unchanged by the ECO
+   * - R4
+     - 3e52ff4 (scan stitching in name order), clean clone, with a second
+       build in another clone and environment beside it
+     - 8
+     - delay-driven
+     - ``make signoff`` in 120 minutes, SIGNOFF PASS on both, 18 own
+       checks; byte-equal to the second build and to R3's DEFs
+     - +10.28 (1.1), +10.25 (ECO)
+     - 0
+     - +2.862 (1.1), +2.865 (ECO) at FF
+     - 0
+     - 0 (both)
+     - 57,395 (1.1), 57,598 (patched RTL)
+     - 59,966 without taps, 52 spares taken by the ECO
+     - 8,039 of cells, 23,122 die, unchanged by the ECO
+   * - R5
+     - bf3d784, clean clone
+     - 8
+     - delay-driven
+     - release 1.2: ``make signoff`` in 98 minutes, SIGNOFF PASS on both,
+       18 own checks, ``--record`` and ``--release``; byte-equal to R4
+     - +10.28 (1.1), +10.25 (ECO)
+     - 0
+     - +2.862 (1.1), +2.865 (ECO) at FF
+     - 0
+     - 0 (both)
+     - 57,395 (1.1), 57,598 (patched RTL)
+     - 59,966 without taps, 52 spares taken by the ECO
+     - 8,039 of cells, 23,122 die, unchanged by the ECO
 
 Records
 -------

@@ -10,12 +10,13 @@ layers as 128-bit words, exactly 14 cycles after the candidate register. An
 AHB-Lite port loads the weights and the window table and reads counters. It is
 one flat block on ASAP7 at 1.2 GHz.
 
-![Routed layout of run R2](runs/r2_layout.png)
+![Routed layout of release 1.2, run R5](runs/r5_eco_layout.png)
 
-Routed layout of run R2 (release 1.1, commit 78ae1d9), cells coloured by
-unit: hit banks in the west third, the weight memory north centre, the window
-table east, the network array across the middle, spare cells in grey, the
-reserved M7 bands shaded.
+Routed layout of release 1.2 (run R5, commit bf3d784: the ECO database,
+whose placement is release 1.1's), cells coloured by unit: hit banks in the
+west third, the weight memory north centre, the window table east, the
+network array across the middle, spare cells in grey, the reserved M7
+bands shaded. Release 1.1's picture of run R2 is `runs/r2_layout.png`.
 
 ## Targets and results
 
@@ -30,26 +31,28 @@ commits reached the clone while it built, each before the stage it changes
 `doc/release.rst`. Release 1.0 (run R1, commit c3c2688) stays as recorded
 there.
 
-**Release 1.2: release run R3, `--release` passing, `make signoff` failing `rebuilt` only.** Release 1.2 adds a counter clear to 1.1
-as a metal-only ECO on 1.1's routed database (`doc/release.rst`, section
-Release 1.2). Run R3, one uninterrupted `make signoff` in a clean clone of
-commit 8f91b0a, passed all 18 own checks and every sign-off check of both
-configurations except `rebuilt`, which failed on both because the Liberty
-models then committed came from another build (D2) and the flow does not
-repeat exactly (`runs/release.rst`, Release run R3). R3's own views were
-then committed in `views/` and `views/1.2/`, and on R3's build `signoff run
---record` ended `SIGNOFF PASS oviedo_dss: 30 passed` and `SIGNOFF PASS
-oviedo_dss_eco: 31 passed` (not applicable: antenna, levels, record, and
-frozen for 1.1), writing both configurations' rows of `runs/signoff.csv`,
-and `signoff run --release` ended `SIGNOFF PASS oviedo_dss: 31 passed` and
-`SIGNOFF PASS oviedo_dss_eco: 32 passed; not applicable: antenna, levels`
-(`runs/r3_signoff.txt`). An uninterrupted `make signoff` that passes
-`rebuilt` as well is still open.
-The ECO adds, removes, moves and resizes no cell, reroutes 95 nets, and
-reads setup at SS +10.25 ps against +10.28 ps at the start, hold +2.865 ps
-against +2.862 ps, port-register skew 48.92 against 48.94 ps, IR drop
-2.50%. Release 1.1's figures in R3 equal R2's. Figures below are R2's for
-1.1 unless named otherwise.
+**Release 1.2, SIGNOFF PASS (run R5).** Release 1.2 adds a counter clear
+to 1.1 as a metal-only ECO on 1.1's routed database (`doc/release.rst`,
+section Release 1.2). Run R5, one uninterrupted `make signoff` in a clean
+clone of commit bf3d784 with an empty `build/` at 8 threads, rebuilt
+release 1.1 and the ECO and ended `SIGNOFF PASS oviedo_dss: 31 passed; not
+applicable: frozen, antenna, levels` and `SIGNOFF PASS oviedo_dss_eco: 32
+passed; not applicable: antenna, levels`, with all 18 own checks passing.
+`signoff run --record` on R5's build rewrote both configurations' rows of
+`runs/signoff.csv` (with the same content, which bf3d784 holds), and
+`signoff run --release` on that build at bf3d784 ended `SIGNOFF PASS` on
+both configurations, `frozen` passing on the ECO (`runs/r5_signoff.txt`).
+Release 1.2 is commit bf3d784; later commits add records only. Run R3 (commit
+8f91b0a) had failed `rebuilt` alone, because the flow did not repeat: scan
+stitching removed tie cells in an order that followed heap addresses. With
+that fixed, runs R4 and R5 and a second build in another clone and
+environment agree byte for byte, and with R3 (`runs/release.rst`, Cause of
+the run-to-run variation and Release run R5). The ECO adds, removes, moves
+and resizes no cell, reroutes 95 nets, and reads setup at SS +10.25 ps
+against +10.28 ps at the start, hold +2.865 ps against +2.862 ps,
+port-register skew 48.92 against 48.94 ps, IR drop 2.50%. Release 1.1 as
+R5 rebuilt it reads R2's figures. Figures below are R2's for 1.1 unless
+named otherwise.
 
 Figures from run R2, by the sign-off command unless named otherwise:
 
@@ -73,10 +76,12 @@ Figures from run R2, by the sign-off command unless named otherwise:
 | Spare cells | about 1% of cell area | 115 groups, 805 cells, 1.06% (`make check`) | none | closed |
 | Hand-off views | committed, rebuilt-checked | `views/`: LEF, 12 Liberty models (late and early), 4 SDCs | built only | closed |
 
-Records in `runs/`: `release.rst` (R1 and R2), `hold_study.rst`,
+Records in `runs/`: `release.rst` (R1 to R5), `eco_counter_clear.rst`
+(the 1.2 ECO's development), `r3_signoff.txt`, `r5_signoff.txt`,
+`hold_study.rst`,
 `clocks.rst`, `abc_trial.rst`, `analyses.rst`, `size.rst`, `closure.rst`,
-`runs.rst`, and the layout and density pictures `r2_layout.png`,
-`r2_density.png`.
+`runs.rst`, and the layout and density pictures `r5_eco_layout.png`,
+`r2_layout.png`, `r2_density.png`.
 
 ## Layout of the repository
 
@@ -109,7 +114,9 @@ It runs `signoff` on the lock, the design description, the testbench, coverage
 and mutants, the four-state reset check, synthesis through placement, the
 floorplan and scan check and the scan shift simulation on the placed design
 (each also on a damaged copy, which must fail), and `signoff --early` on the
-placed database. It takes about 25 minutes on 8 threads. Single stages:
+placed database. In a clean clone of commit bf3d784 with an empty `HOME`,
+`make ci THREADS=4` passed in 15 minutes (run by hand, without the package
+installation of `.ci/run`). Single stages:
 
     make synth          # ORFS synthesis
     make floorplan      # floorplan, scan flip-flops, power grid
@@ -125,9 +132,11 @@ placed database. It takes about 25 minutes on 8 threads. Single stages:
     make eco-layout     # release 1.2: the netlist patch on 1.1's final database, routed among the other wires
     make signoff        # every view, both sign-off configurations and the own checks
 
-The release run follows `make signoff` on the same build:
+The release runs follow `make signoff` on the same build, once
+`runs/signoff.csv` holds that build's rows (`--record`):
 
-    signoff run signoff/oviedo_dss.toml --release -j 8 --out build/signoff/release
+    signoff run signoff/oviedo_dss.toml --release -j 7 --out build/signoff/release
+    signoff run signoff/oviedo_dss_eco.toml --release -j 7 --out build/signoff/release_eco
 
 Each stage reruns when the content of its inputs changes. `THREADS` (default
 8) pins the thread count. Results go to `build/`, which can be a link to a
@@ -135,16 +144,12 @@ cache folder.
 
 ## Open items
 
-- Release 1.2: the uninterrupted clean-clone `make signoff` of this
-  commit, with its `--record` and `--release` runs, is still to come.
-- The flow does not repeat exactly: clean builds from the same commit gave
-  two results (D2 and D4 against R2 and R3) that differ in two hold
-  buffers' order and nearby routes, and their Liberty models differ by up
-  to 5.3% on seven `scan_in` port capacitances, over `rebuilt`'s 1% bar.
-  The uninterrupted `make signoff` of R3 failed `rebuilt` for that reason
-  alone (`runs/release.rst`, Release run R3); the committed models are
-  R3's.
-
+- The flow repeats byte for byte from the same commit since the scan
+  stitching fix (R4, R5 and a second build); orders inside the tools that
+  might follow heap addresses were not searched for, so a build on another
+  host or tool version can still differ.
+- The ECO's router may move neighbouring wires where a violation needs it
+  (two moved in R5); the first plan held them strictly.
 - Clock latency rose by 22 ps at SS against 1.0: the low-power tree that
   meets the power target is slower, and the subtrees under the clock gates
   set the latency (`runs/clocks.rst`).
@@ -152,9 +157,14 @@ cache folder.
   52,000. No ABC delay target kept the placed margin (`runs/abc_trial.rst`).
 - Chain ends fall where their leaf nets are; an early port register is not
   corrected (35.1 ps against the 41.7 ps bar at SS).
-- The hand-off port SDCs source the sign-off command's SDC library for
-  `at_mean_arrival`, which a top must replace if it lacks that installation.
+- 1.1's hand-off port SDCs source the sign-off command's SDC library for
+  `at_mean_arrival`, which a top must replace if it lacks that
+  installation; 1.2's numbered SDCs (`views/1.2/`) give the figures as
+  numbers, taken with the SPEF read before the SDC (read the other way
+  round, the core port budgets move by up to 6 ps).
 - The early Liberty models are derived from the late ones and checked at
-  5 fF only. SRAM views are typical only, so power and IR are estimates.
+  5, 20 and 50 fF; at 20 and 50 fF both models read up to 12 ps faster than
+  the flat block, so there the early one is held to the late one. SRAM
+  views are typical only, so power and IR are estimates.
 - Three mutants survive, as in 1.0. Margins stay small (+10.3 ps setup SS,
-  +2.9 ps hold FF). The detailed router does not repeat exactly at 8 threads.
+  +2.9 ps hold FF).
