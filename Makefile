@@ -192,6 +192,8 @@ ci:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) eco-src
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_eco
+	$(MAKE) grade-src
+	signoff run signoff/$(GRADE).toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_1280
 	$(MAKE) eco-csr-test
 	$(MAKE) eco-csr-broken
 	$(MAKE) fourstate
@@ -207,6 +209,7 @@ ci:
 -include flow/records.mk
 -include flow/eco_function.mk
 -include flow/eco_layout.mk
+-include flow/grade.mk
 
 clean:
 	rm -rf $(BUILD)

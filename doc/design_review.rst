@@ -256,8 +256,8 @@ against the sign-off rules for ``[frozen]``, ``equiv`` and ECOs.
        an existing cell, and its script refuses one.
      - ``make eco-patch-broken`` (a used or unknown spare, an output pin, a
        missing pin or net, each refused), and ``frozen``, ``equiv`` and
-       gate simulation on the ECO database (development run D1; the release
-       run is still to come).
+       gate simulation on the ECO database (development run D1, and the
+       release run R5, which passed all three).
    * - E2
      - Editing ``rtl/csr_block.sv`` and adding a tenth run to the design
        file would put the clear into the database that is meant to be
@@ -268,7 +268,7 @@ against the sign-off rules for ``[frozen]``, ``equiv`` and ECOs.
        applied to a copy by ``make eco-src``, and ``oviedo_dss_eco`` has its
        own design file with ten runs.
      - ``signoff lock``, both configurations in one ``make signoff``
-       (release run still to come), and the landing check's
+       (release run R5, ``SIGNOFF PASS`` on both), and the landing check's
        ``lock,design,bench`` on both.
    * - E3
      - The clear reaches the core through the bridge's synchronizers, so no
@@ -285,12 +285,14 @@ against the sign-off rules for ``[frozen]``, ``equiv`` and ECOs.
        during an ECO and can stop on untouched nets, while hold at FF and
        port-register skew leave little room.
      - medium
-     - Every other net's wiring is held as special wiring in a scratch
-       session while the changed nets are routed on M2 to M6, and the
-       result is spliced into the patched database.
+     - The changed nets get a global route of their own, then the detailed
+       router runs on the patched database with every wire as a regular
+       net, so that it checks spacing against its neighbours. A net whose
+       pin loses its access points is routed again.
      - ``frozen`` (with M7 to M9 held) and the ECO figures in the release
-       notes, hold and port skew against the ``[frozen]`` start (development
-       run D1).
+       notes, hold and port skew against the ``[frozen]`` start (runs D2
+       and R5). Two neighbouring nets moved in D2, and the figures stayed
+       within 0.5 ps of the start.
    * - E5
      - Two builds of one commit have differed by 0.46 ps of hold at SS
        through the detailed router alone, and run R2 was not one
@@ -300,5 +302,70 @@ against the sign-off rules for ``[frozen]``, ``equiv`` and ECOs.
      - Margins are judged against the ``[frozen]`` start of the same build,
        with R2's figures beside. The release build is one uninterrupted
        clean-clone run.
-     - Run D1 (a clean rebuild whose views equal R2's byte for byte) for
-       the figures so far; the uninterrupted release run is still to come.
+     - Run D1 (a clean rebuild whose views equal R2's byte for byte), and
+       the uninterrupted release run R5, which was byte-equal to R4 after
+       the cause of the variation was removed.
+
+Release 1.3 review
+------------------
+
+The plan for release 1.3 (release 1.2 at 1.28 GHz, as a drop-in) was read
+against 1.2's design file, constraints, views flow, closure and synthesis
+records, and the limits of the grade, which differ from 1.2's in the core
+period alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Built from the ECO's design file, the bench, gate simulation and the
+       workload would run at 833.3 ps. The power check wants the workload
+       at the SDC's period within 1%, and no AHB or reset run would see the
+       grade's fabric-to-core ratio (4.27 for 4.00).
+     - high
+     - The grade has its own design file, equal to the ECO's but for a core
+       period and target of 0.78125 ns, its own flow SDC and its own copy
+       of the RTL.
+     - ``signoff run signoff/oviedo_dss_1280.toml --only lock,design,bench``
+       in the landing check (all ten runs at 0.7812 ns, latency 14 cycles,
+       throughput 1000 permille). The power check of the grade needs its
+       full build, which has not been run.
+   * - S2
+     - Release 1.2 closed at +10.3 ps at 833.3 ps, about -42 ps at
+       781.25 ps, on logic depth. The area script ignores a delay target,
+       the feature stages are back to back, and the ``hit_tvalid``
+       registers are port registers, so hour-long builds would run into a
+       likely miss.
+     - high
+     - Placed trials by path class come first, and a full build starts only
+       from one with at least +19 ps at SS in every class.
+     - The placed-timing table of trials T0 and T1 in the closure record
+       of the grade. T1 passed the gate with +22.4 ps. The full build has
+       not been run.
+   * - S3
+     - With the setup row pending the grade would end ``SIGNOFF OPEN`` and
+       ``--release`` could not pass, so drop-in views of an unsigned grade
+       would reach a top.
+     - high
+     - ``make signoff`` builds and signs off only what has a full build.
+       ``--release`` runs only on signed-off configurations, and no views
+       of the grade are written until it is signed off.
+     - The release run's verdict for each configuration, the pending list
+       and the README. The grade has no views yet.
+   * - S4
+     - The hand-off and model SDCs of 1.2 set an 833.3 ps period, and the
+       views flow read them by fixed path, so the grade's port SDCs would
+       carry 833.3 ps and the views check, which compared them with 1.2's
+       mode SDC, would pass.
+     - high
+     - The grade has its own mode, hand-off and model SDCs. The views flow
+       takes every SDC by variable, and its check compares the hand-off
+       pair with the configuration's own mode SDCs.
+     - The views check, and its damaged copy whose port SDC carries
+       another configuration's period, which must fail.

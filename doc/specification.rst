@@ -524,3 +524,71 @@ Latency
      - 1
    * - L
      - 14, against the limit of 20
+
+Speed grade at 1.28 GHz
+-----------------------
+
+Release 1.3 is a faster grade of release 1.2 for running periods that send
+more candidates per bunch crossing. Only the core clock changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.2
+     - Speed grade (release 1.3)
+   * - ``core_clk``
+     - 833.3 ps (1.2 GHz, 30 times the bunch crossing)
+     - 781.25 ps (1.28 GHz, 32 times the bunch crossing)
+   * - ``fabric_clk``
+     - 3.333 ns
+     - 3.333 ns, so the fabric-to-core ratio is 4.27 instead of 4.00
+
+The grade is built from release 1.2's RTL, counter clear included, with no
+change of its own. Function, ports, the latency of 14 cycles, the throughput
+of one candidate per cycle, the outline, the pins and their order, the
+reserved M7 bands and the M8 and M9 grid are release 1.2's, so a top swaps
+the grade in by changing its clock, the timing models and the port
+constraints. At 1.28 GHz the 14 cycles take 10.94 ns (11.67 ns at 1.2 GHz),
+well inside the trigger's 20 cycles.
+
+The port budgets stay at 290 ps for the hit stream, 420 ps for the seed
+stream and 1.65 ns for the AHB port. What follows from the period changes
+with it: the scan ports in the functional mode are held to 40% of 781.25 ps
+(312.5 ps), and the crossings between the clocks are bounded by one core
+period (781.25 ps) in both modes.
+
+At 781.25 ps the hit SRAM read of 240 ps with its derate leaves about 490 ps
+for the walker's compare after uncertainty and setup, and its 20 cells of
+logic took 520 ps at placement.
+The grade therefore plans its clock arrivals instead of balancing every
+sink. Each early sink has slack on its inputs and each late one slack
+behind it:
+
+.. list-table:: Planned clock arrivals against the ungated registers
+   :header-rows: 1
+
+   * - Sinks
+     - Arrival
+     - Path that gains
+     - Path that pays
+   * - Hit bank SRAMs
+     - 60 ps early
+     - Read into the walker's compare
+     - Address and write data into the SRAMs (over 250 ps of slack)
+   * - ``fshift`` in the feature unit
+     - 40 ps early
+     - Requantization into the feature copies
+     - Load from the settings (over 400 ps)
+   * - ``extrap_shift`` in the window unit
+     - 40 ps early
+     - Window centres into the seed word
+     - Load from the settings (over 400 ps)
+   * - Neuron sums
+     - 30 ps late
+     - Products into the sums
+     - Requantization and ReLU (about 60 ps left)
+
+Early sinks make hold harder on the paths they launch, and late ones on the
+paths they capture, so the hold buffers of these groups are counted
+separately in the closure record.

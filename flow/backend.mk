@@ -91,7 +91,10 @@ own_check = $(if $(dry_run),echo "dry run: own check $(1) not run; no result wri
 # make never build the same stage side by side; only views-eco's make then
 # builds the ECO's layout.
 VIEW_JOBS ?= 6
+# The 1.28 GHz grade (oviedo_dss_1280) has passed its placement gate but has
+# no full build yet, so it is left out here.
 signoff:
+	@echo "oviedo_dss_1280: left out, no full build yet (placement trials only: make grade-place grade-classes)"
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views views-eco eco-synth
 	$(MAKE) --no-print-directory signoff-checks

@@ -31,7 +31,7 @@ set core_height [expr {$core_top - $core_bottom}]
 
 # Outline
 # The starting utilization is the synthesized area (cells and macros) over the core.
-set stat [open build/oviedo_dss/synth/reports/synth_stat.txt]
+set stat [open [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/oviedo_dss"}]/synth/reports/synth_stat.txt]
 regexp {Chip area for module '\\oviedo_dss': ([0-9.]+)} [read $stat] -> synth_area
 close $stat
 set starting [expr {100.0 * $synth_area / ($core_width * $core_height)}]

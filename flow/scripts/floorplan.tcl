@@ -1,7 +1,7 @@
 # Floorplan of oviedo_dss
 source flow/scripts/platform.tcl
 
-read_verilog build/oviedo_dss/synth/1_2_yosys.v
+read_verilog $flow_build/synth/1_2_yosys.v
 link_design oviedo_dss
 
 set block [ord::get_db_block]
@@ -160,4 +160,4 @@ for {set band 0} {$band < $band_count} {incr band} {
 }
 puts [format "M7 bands: %d of %.3f um every %.3f um" $band_count $band_width $band_period]
 
-write_db build/oviedo_dss/floorplan/1_floorplan.odb
+write_db $flow_build/floorplan/1_floorplan.odb

@@ -1,6 +1,6 @@
 # Power grid of oviedo_dss
 source flow/scripts/platform.tcl
-read_db build/oviedo_dss/floorplan/2_scan_swap.odb
+read_db $flow_build/floorplan/2_scan_swap.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -64,4 +64,4 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-write_db build/oviedo_dss/floorplan/3_pdn.odb
+write_db $flow_build/floorplan/3_pdn.odb

@@ -1,15 +1,22 @@
 # Placement of oviedo_dss
 source flow/scripts/platform.tcl
-read_db build/oviedo_dss/floorplan/3_pdn.odb
+read_db $flow_build/floorplan/3_pdn.odb
 
 # Placement is timed in the functional mode at SS. Both modes are timed
 # from the clock tree on.
-read_sdc constraints/func.sdc
+read_sdc $flow_constraints/func.sdc
+
+# Planned clock arrivals
+# A speed grade names the registers and macros that its clock tree will clock
+# early or late, so that placement sees the same budgets as the tree stage.
+if {[info exists ::env(FLOW_ARRIVALS)]} {
+  source $::env(FLOW_ARRIVALS)
+}
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-set reports build/oviedo_dss/place/reports
+set reports $flow_build/place/reports
 file mkdir $reports
 
 # Port buffers
@@ -132,6 +139,6 @@ report_checks -path_delay max -through $hit_reads \
 report_checks -path_delay max -to $hit_addresses \
   -fields {slew cap fanout} -digits 1 > $reports/hit_bank_addresses.rpt
 
-write_db build/oviedo_dss/place/oviedo_dss.odb
-write_verilog build/oviedo_dss/place/oviedo_dss.v
-write_def build/oviedo_dss/place/oviedo_dss.def
+write_db $flow_build/place/oviedo_dss.odb
+write_verilog $flow_build/place/oviedo_dss.v
+write_def $flow_build/place/oviedo_dss.def

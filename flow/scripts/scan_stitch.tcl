@@ -92,4 +92,4 @@ foreach name [lsort [dict keys $stale]] {
   }
 }
 
-write_chain_list $chains build/oviedo_dss/place/scan_chains.txt
+write_chain_list $chains $flow_build/place/scan_chains.txt

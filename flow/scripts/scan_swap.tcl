@@ -1,6 +1,6 @@
 # Scan flip-flops in place of the plain ones
 source flow/scripts/platform.tcl
-read_db build/oviedo_dss/floorplan/1_floorplan.odb
+read_db $flow_build/floorplan/1_floorplan.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -48,4 +48,4 @@ foreach name [lsort $kept] {
   puts "  $name"
 }
 
-write_db build/oviedo_dss/floorplan/2_scan_swap.odb
+write_db $flow_build/floorplan/2_scan_swap.odb
