@@ -56,7 +56,7 @@ synth: $(SYNTH)/1_2_yosys.v
 
 # Floorplan, scan flip-flops and power grid
 $(FLOORPLAN)/inputs.sha256: $(SYNTH)/1_2_yosys.v FORCE
-	$(call stamp,$(SYNTH)/1_2_yosys.v flow/scripts/platform.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl)
+	$(call stamp,$(SYNTH)/1_2_yosys.v flow/scripts/platform.tcl flow/scripts/paths.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl)
 
 $(FLOORPLAN)/3_pdn.odb: $(FLOORPLAN)/inputs.sha256
 	rm -f $(FLOORPLAN)/*.odb
@@ -68,7 +68,7 @@ floorplan: $(FLOORPLAN)/3_pdn.odb
 
 # Placement and scan chains
 $(PLACE)/inputs.sha256: $(FLOORPLAN)/3_pdn.odb FORCE
-	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/scripts/platform.tcl flow/scripts/place.tcl flow/scripts/scan_common.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/spares.tcl constraints/func.sdc,$(DONT_USE_CELLS))
+	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/scripts/platform.tcl flow/scripts/paths.tcl flow/scripts/place.tcl flow/scripts/scan_common.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/spares.tcl constraints/func.sdc,$(DONT_USE_CELLS))
 
 $(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha256
 	rm -rf $(PLACE)/$(DESIGN).* $(PLACE)/reports

@@ -671,6 +671,22 @@ drives a net, so the floorplan and scan check reports it. The ECO's own
 sign-off configuration lists the spares that it used in the ``[frozen]``
 table.
 
+Speed grade at 1.28 GHz
+-----------------------
+
+A 1.28 GHz grade of release 1.2 is being built (OVIEDO-DSS releases,
+release 1.3). It keeps 1.2's outline, pins and their order, reserved M7
+bands and supply grid, so a top swaps it in by changing three things:
+
+* ``core_clk`` to 781.25 ps, with the fabric clock unchanged;
+* the timing models, which will come from the grade's own final database;
+* the port constraints, in which the scan ports' budget in ``func`` is
+  312.5 ps (40% of the period) and the crossing bound is 781.25 ps. The
+  hit, seed and AHB budgets stay as they are.
+
+The grade has no views yet and is not signed off, so a top must not use it
+in place of 1.2 until its release notes say that it passed.
+
 Known limits
 ------------
 

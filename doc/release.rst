@@ -1,13 +1,60 @@
 OVIEDO-DSS releases
 ===================
 
-Three releases of the seeder slice exist. Release 1.2 is the current one:
+Three releases of the seeder slice exist, and a 1.28 GHz grade of the
+third is in progress. Release 1.2 is the current one:
 release 1.1 with a counter clear added in metal only, signed off on run R5,
 an uninterrupted ``make signoff`` of a clean clone that rebuilt 1.1 and the
 ECO (run record Release run R5). Release 1.1 has the function, ports,
 clocks, modes, outline and pins of release 1.0 and takes back clock power
 and hold buffers that 1.0 spent, with spare cells for later metal-only
 ECOs. Release 1.0 stays buildable from its own commit.
+
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 is a speed grade of release 1.2 at 1.28 GHz (781.25 ps, 32 times
+the bunch crossing), meant as a drop-in for 1.2 (specification, section
+Speed grade at 1.28 GHz). It is not signed off and not yet a drop-in. No
+views of it exist, and a top must keep using 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Speed grade
+   * - ``core_clk``
+     - 833.3 ps
+     - 781.25 ps
+   * - Latency
+     - 14 cycles, 11.67 ns
+     - 14 cycles, 10.94 ns
+   * - Scan ports in ``func``
+     - 333.3 ps (40% of the period)
+     - 312.5 ps
+   * - Crossing bound, both modes
+     - 833.3 ps
+     - 781.25 ps
+   * - RTL
+     - 1.1 with the counter clear
+     - 1.2's, unchanged
+   * - Configuration
+     - ``oviedo_dss_eco``
+     - ``oviedo_dss_1280`` (design file ``grade/design.json``)
+
+The grade's mode, hand-off and model SDCs (``constraints/oviedo_dss_1280``)
+differ from 1.2's in those lines alone. Its bench runs all ten cases at
+0.7812 ns with a latency of 14 cycles and a throughput of 1000 permille
+(``signoff run signoff/oviedo_dss_1280.toml --only lock,design,bench``,
+part of the landing check).
+
+Status: placed trial T1, with planned clock arrivals for the hit banks, the
+two shift registers and the neuron sums, passed the gate of +19 ps in every
+path class (worst +22.4 ps, walker). Trial T2 built the tree with those
+arrivals and repaired it to about -2 ps at SS. The full build has not been
+started, and ``make signoff`` leaves the grade out. The trials are in the
+run record Speed grade at 1.28 GHz.
 
 Release 1.2 (run R5)
 --------------------

@@ -57,7 +57,7 @@ grade-synth: $(GRADE_SYNTH)/1_2_yosys.v
 
 # Floorplan, scan flip-flops and power grid
 $(GRADE_FLOORPLAN)/inputs.sha256: $(GRADE_SYNTH)/1_2_yosys.v FORCE
-	$(call stamp,$(GRADE_SYNTH)/1_2_yosys.v flow/scripts/platform.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl)
+	$(call stamp,$(GRADE_SYNTH)/1_2_yosys.v flow/scripts/platform.tcl flow/scripts/paths.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/pdn.tcl)
 
 $(GRADE_FLOORPLAN)/3_pdn.odb: $(GRADE_FLOORPLAN)/inputs.sha256
 	rm -f $(GRADE_FLOORPLAN)/*.odb
@@ -69,7 +69,7 @@ grade-floorplan: $(GRADE_FLOORPLAN)/3_pdn.odb
 
 # Placement and scan chains, with the grade's planned clock arrivals
 $(GRADE_PLACE)/inputs.sha256: $(GRADE_FLOORPLAN)/3_pdn.odb FORCE
-	$(call stamp,$(GRADE_FLOORPLAN)/3_pdn.odb $(GRADE_ARRIVALS) flow/scripts/platform.tcl flow/scripts/place.tcl flow/scripts/scan_common.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/spares.tcl $(GRADE_CONSTRAINTS)/func.sdc,$(DONT_USE_CELLS))
+	$(call stamp,$(GRADE_FLOORPLAN)/3_pdn.odb $(GRADE_ARRIVALS) flow/scripts/platform.tcl flow/scripts/paths.tcl flow/scripts/place.tcl flow/scripts/scan_common.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/spares.tcl $(GRADE_CONSTRAINTS)/func.sdc,$(DONT_USE_CELLS))
 
 $(GRADE_PLACE)/$(DESIGN).odb: $(GRADE_PLACE)/inputs.sha256
 	rm -rf $(GRADE_PLACE)/$(DESIGN).* $(GRADE_PLACE)/reports
@@ -96,3 +96,25 @@ grade-fourstate: $(GRADE_BUILD)/src.done
 
 grade-csr-test: $(GRADE_BUILD)/src.done
 	$(MAKE) --no-print-directory eco-csr-test ECO_SRC=$(GRADE_SRC) ECO_CSR_TEST=$(GRADE_BUILD)/csr_test
+
+# Clock tree trial: the tree with the planned arrivals and both modes
+# repaired, and the classes on it with propagated clocks
+GRADE_CTS = $(GRADE_BUILD)/cts
+GRADE_TREE_ARRIVALS := grade/tree_arrivals.tcl
+.PHONY: grade-cts
+$(GRADE_CTS)/$(DESIGN).odb: override THREADS := 8
+
+$(GRADE_CTS)/inputs.sha256: $(GRADE_PLACE)/$(DESIGN).odb FORCE
+	$(call stamp,$(GRADE_PLACE)/$(DESIGN).odb $(GRADE_TREE_ARRIVALS) flow/scripts/cts.tcl flow/scripts/scan_common.tcl flow/scripts/scan_reorder.tcl flow/scripts/cts_func.tcl flow/scripts/cts_shift.tcl flow/scripts/class_report.tcl $(STAGE_SCRIPTS) $(GRADE_CONSTRAINTS)/func.sdc $(GRADE_CONSTRAINTS)/shift.sdc,$(DONT_USE_CELLS))
+
+$(GRADE_CTS)/$(DESIGN).odb: $(GRADE_CTS)/inputs.sha256
+	rm -rf $(GRADE_CTS)/*.odb $(GRADE_CTS)/reports
+	$(GRADE_ENV) FLOW_TREE_ARRIVALS=$(GRADE_TREE_ARRIVALS) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(GRADE_CTS)/cts.log
+	$(GRADE_ENV) $(OPENROAD) flow/scripts/cts_func.tcl 2>&1 | tee $(GRADE_CTS)/cts_func.log
+	$(GRADE_ENV) $(OPENROAD) flow/scripts/cts_shift.tcl 2>&1 | tee $(GRADE_CTS)/cts_shift.log
+	CLASS_PROPAGATED=1 CLASS_ODB=$@ CLASS_SDC=$(GRADE_CONSTRAINTS)/func.sdc CLASS_REPORT=$(GRADE_CTS)/classes.txt \
+	  $(OPENROAD) flow/scripts/class_report.tcl > $(GRADE_CTS)/classes.log 2>&1 \
+	  || { tail -5 $(GRADE_CTS)/classes.log >&2; exit 1; }
+	cat $(GRADE_CTS)/classes.txt
+
+grade-cts: $(GRADE_CTS)/$(DESIGN).odb

@@ -253,6 +253,45 @@ loaded before it.
      - 57,395 (1.1), 57,598 (patched RTL)
      - 59,966 without taps, 52 spares taken by the ECO
      - 8,039 of cells, 23,122 die, unchanged by the ECO
+   * - T0
+     - a9c8bb7, scratch checkout with the period at 781.25 ps
+     - 8
+     - delay-driven
+     - 1.28 GHz grade: placement, no planned arrivals
+     - -27.2
+     - -0.093
+     -
+     -
+     -
+     - 57,606
+     - 61,783 (58,600 without taps)
+     - 12,296 with macros
+   * - T1
+     - 8f75e2c
+     - 8
+     - delay-driven
+     - 1.28 GHz grade: placement with planned arrivals, gate passed
+     - +22.4
+     - 0
+     -
+     -
+     -
+     - 57,606
+     - 58,031 without taps
+     -
+   * - T2
+     - 8f75e2c, scratch checkout with the tree stage on the grade
+     - 8
+     - delay-driven
+     - 1.28 GHz grade: clock tree with planned arrivals, ``func`` repaired
+     - -2.3 (products)
+     -
+     - 591 hold buffers
+     -
+     -
+     - 57,606
+     - 59,868 without taps
+     -
 
 Records
 -------
@@ -269,3 +308,5 @@ Records
   tree and ABC studies of release 1.1.
 * ``eco_counter_clear.rst``: runs D1 and D2, the counter clear of release
   1.2 as a metal-only ECO on a rebuild of 1.1.
+* ``grade_closure.rst``: trials T0 to T3 of the 1.28 GHz grade, by path
+  class, at placement and on the clock tree.

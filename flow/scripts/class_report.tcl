@@ -15,6 +15,7 @@ if {[info exists ::env(CLASS_ARRIVALS)]} {
   source $::env(CLASS_ARRIVALS)
 }
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {[info exists ::env(CLASS_SPEF)]} {
   read_spef $::env(CLASS_SPEF)

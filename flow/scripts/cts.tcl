@@ -1,13 +1,14 @@
 # Clock trees, functional timing repair and legalization of oviedo_dss
-read_db build/oviedo_dss/place/oviedo_dss.odb
+source flow/scripts/paths.tcl
+read_db $flow_build/place/oviedo_dss.odb
 source flow/scripts/corners.tcl
 source flow/scripts/reports.tcl
 
-set reports build/oviedo_dss/cts/reports
+set reports $flow_build/cts/reports
 file mkdir $reports
 
 # Constraints and parasitics
-read_sdc constraints/func.sdc
+read_sdc $flow_constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -282,8 +283,13 @@ foreach inst $gates {
 puts [format "Ungated registers at %.1f ps; %d delay buffers before %d clock gates" \
   [expr {$target * 1e12}] $delay_count [llength $gates]]
 
+# Planned arrivals of a speed grade
+if {[info exists ::env(FLOW_TREE_ARRIVALS)]} {
+  source $::env(FLOW_TREE_ARRIVALS)
+}
+
 source flow/scripts/scan_reorder.tcl
 
 # Repair runs in a session of its own. After the chains are rewired here,
 # repair_design stopped on a stale pin of the timing graph.
-write_db build/oviedo_dss/cts/tree.odb
+write_db $flow_build/cts/tree.odb

@@ -1,9 +1,10 @@
 # Functional timing repair of oviedo_dss after the clock tree
-read_db build/oviedo_dss/cts/tree.odb
+source flow/scripts/paths.tcl
+read_db $flow_build/cts/tree.odb
 source flow/scripts/corners.tcl
 source flow/scripts/reports.tcl
 
-set reports build/oviedo_dss/cts/reports
+set reports $flow_build/cts/reports
 file mkdir $reports
 
 source $platform/setRC.tcl
@@ -15,7 +16,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The SDC is read again, so that the port delays count from the registers'
 # mean arrival on the built tree.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $flow_constraints/func.sdc
 estimate_parasitics -placement
 
 sta::redirect_file_begin $reports/tree.rpt
@@ -42,4 +43,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage $reports
 
-write_db build/oviedo_dss/cts/func.odb
+write_db $flow_build/cts/func.odb

@@ -1,14 +1,15 @@
 # Shift-mode timing repair of oviedo_dss after the clock tree
-read_db build/oviedo_dss/cts/func.odb
+source flow/scripts/paths.tcl
+read_db $flow_build/cts/func.odb
 set ::env(FLOW_MODE) shift
 source flow/scripts/corners.tcl
 source flow/scripts/reports.tcl
 
-set reports build/oviedo_dss/cts/reports
+set reports $flow_build/cts/reports
 file mkdir $reports
 
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
+read_sdc $flow_constraints/shift.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
@@ -32,4 +33,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage $reports
 
-write_db build/oviedo_dss/cts/oviedo_dss.odb
+write_db $flow_build/cts/oviedo_dss.odb

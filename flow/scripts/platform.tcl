@@ -1,9 +1,6 @@
 # ASAP7 views for the openroad stages
 set platform $::env(FLOW_HOME)/platforms/asap7
-
-# Build and constraints of the configuration
-set flow_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/oviedo_dss"}]
-set flow_constraints [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
+source flow/scripts/paths.tcl
 set vt_tags {L SL}
 set macros {fakeram7_256x32 fakeram7_64x256 fakeram_256x64}
 

@@ -198,6 +198,6 @@ while {$found} {
   }
 }
 
-file mkdir build/oviedo_dss/cts
-write_chain_list $chains build/oviedo_dss/cts/scan_chains.txt
+file mkdir $flow_build/cts
+write_chain_list $chains $flow_build/cts/scan_chains.txt
 puts "Scan chains reordered by leaf net: $crossings hops between leaf nets, $removed idle buffers removed"

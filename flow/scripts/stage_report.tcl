@@ -1,6 +1,7 @@
 # Timing of one mode on a stage's database, for the stage records
 # STAGE_ODB names the database and STAGE_REPORTS the folder. With STAGE_SPEF
 # the parasitics are extracted ones, else placement estimates.
+source flow/scripts/paths.tcl
 read_db $::env(STAGE_ODB)
 source flow/scripts/corners.tcl
 source flow/scripts/reports.tcl
@@ -9,7 +10,7 @@ set reports $::env(STAGE_REPORTS)
 file mkdir $reports
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $flow_constraints/$mode.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(STAGE_SPEF)]} {
