@@ -140,10 +140,12 @@ $(CHECK_VIEW_PAIRS): check-view-%: $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%
 
 # Each check must fail on a damaged copy: the abstract with an M7
 # obstruction inside the first band, the functional SS late model with the
-# setup of one input 20 ps later, and its early model with the hold of one
-# input and the clock-to-output of one output 20 ps later, and that of a
-# second output 20 ps later only above the middle check load. The damaged
-# arcs must be the only mismatches, the last one at the highest load alone.
+# setup of one input 20 ps later and the clock-to-output of one output 20 ps
+# earlier only above the middle check load, and its early model with the hold
+# of one input and the clock-to-output of one output 20 ps later, and that of
+# a second output 20 ps later only above the middle check load. The damaged
+# arcs must be the only mismatches, those above the middle load at the
+# highest load alone.
 # Numbered constraints must fail with one output delay 20 ps larger.
 BROKEN_VIEWS := $(VIEWS)/broken
 BROKEN_MODEL := func_SS
@@ -173,8 +175,8 @@ check-views-broken: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL).li
 	  echo "The check passed an obstruction in a reserved band" >&2; exit 1; \
 	fi
 	grep FAIL $(BROKEN_VIEWS)/check_abstract.log
-	python3 tests/break_liberty.py $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL).lib $(BROKEN_LATE) "$(CHECK_LOADS)" setup \
-	  > $(BROKEN_VIEWS)/late_arcs.txt
+	python3 tests/break_liberty.py $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL).lib $(BROKEN_LATE) "$(CHECK_LOADS)" \
+	  setup clock_to_output_ahead_high_load > $(BROKEN_VIEWS)/late_arcs.txt
 	$(call check_broken_liberty,$(BROKEN_LATE),$(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib,$(BROKEN_VIEWS)/late_arcs.txt,$(BROKEN_VIEWS)/check_late)
 	python3 tests/break_liberty.py $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib $(BROKEN_EARLY) "$(CHECK_LOADS)" \
 	  hold clock_to_output clock_to_output_high_load > $(BROKEN_VIEWS)/early_arcs.txt

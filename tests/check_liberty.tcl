@@ -10,7 +10,8 @@ set loads $::env(CHECK_LOADS)
 
 # Tolerance
 # The model repeats the flat block's own figures, so the two agree to well
-# under a picosecond when it is right. The usual faults move an arc by tens
+# under a picosecond at the 5 fF of the SDC when it is right, and to about
+# 2 ps at higher loads, which fall between the index points of its tables. The usual faults move an arc by tens
 # of picoseconds: a driving cell counted in (about 25 ps), another corner's
 # clock-to-output or stale parasitics. 5 ps lies between the two and stays
 # below the 8 ps hold uncertainty.
@@ -156,25 +157,23 @@ proc check {} {
   exec sta -no_init -exit [info script] >@ stdout 2>@ stderr
 
   # Comparison
-  # At the first load both models are held to the flat block. write_timing_model
-  # puts the load right at the output buffer and leaves out the wire from there
-  # to the pin, so at higher loads both models run ahead of the flat block, by
-  # about 0.2 ps per fF on the longest wires. There the early model is held to
-  # the flat block's earliest timing less the late model's own difference at
-  # that load, which is how its tables are made. The common difference is
-  # reported.
+  # At every load the late model is held to the flat block on max paths and
+  # the early model on min paths, in both directions. A late model faster than
+  # the block or an early one slower is optimistic at the top.
   set flat [read_table $work/flat.txt]
   set modelled [read_table $work/model.txt]
   if {[lsort [dict keys $flat]] ne [lsort [dict keys $modelled]]} {
     error "the flat block and the model were not timed on the same ports"
   }
-  set first [lindex $loads 0]fF
-  set errors {}
-  foreach check {max min spread ahead} {
-    dict set compared $check 0
-    dict set worst $check 0.0
-    dict set worst_key $check ""
+  foreach load $loads {
+    dict set compared ${load}fF 0
+    foreach delay {max min} {
+      dict set worst ${load}fF $delay 0.0
+      dict set worst_key ${load}fF $delay ""
+    }
   }
+  set largest 0.0
+  set errors {}
   dict for {key slack} $flat {
     set other [dict get $modelled $key]
     if {$slack eq "none" && $other eq "none"} continue
@@ -183,42 +182,35 @@ proc check {} {
       continue
     }
     lassign $key clock kind name edge delay load
-    if {$load eq $first} {
-      set check $delay
-      set difference [expr {abs($slack - $other)}]
-    } elseif {$delay eq "max"} {
-      set check ahead
-      set difference [expr {abs($slack - $other)}]
-    } else {
-      set late [lreplace $key 4 4 max]
-      if {[dict get $flat $late] eq "none" || [dict get $modelled $late] eq "none"} continue
-      set check spread
-      set difference [expr {abs($other - $slack + [dict get $modelled $late] - [dict get $flat $late])}]
+
+    # Model minus block, as a delay: positive where the model is slower
+    set difference [expr {$delay eq "max" ? $slack - $other : $other - $slack}]
+    dict incr compared $load
+    set current [dict get $worst $load $delay]
+    set further [expr {$delay eq "max" ? $difference < $current : $difference > $current}]
+    if {$further || [dict get $worst_key $load $delay] eq ""} {
+      dict set worst $load $delay $difference
+      dict set worst_key $load $delay $key
     }
-    dict incr compared $check
-    if {$difference > [dict get $worst $check]} {
-      dict set worst $check $difference
-      dict set worst_key $check $key
-    }
-    if {$difference > $tolerance && $check eq "spread"} {
-      lappend errors [format "%s early model %.2f ps off the late model's difference to the flat block" [join $key] $difference]
-    } elseif {$difference > $tolerance && $check ne "ahead"} {
-      lappend errors [format "%s flat %.2f ps, model %.2f ps" [join $key] $slack $other]
+    set largest [expr {max($largest, abs($difference))}]
+    if {abs($difference) > $tolerance} {
+      set model_name [expr {$delay eq "max" ? "late" : "early"}]
+      set side [expr {($difference < 0) == ($delay eq "max") ? "optimistic" : "pessimistic"}]
+      lappend errors [format "%s flat %.2f ps, model %.2f ps, %s model %.2f ps %s" \
+        [join $key] $slack $other $model_name [expr {abs($difference)}] $side]
     }
   }
 
-  set higher [lrange $loads 1 end]
-  foreach {check text} [list max "late at [lindex $loads 0] fF" min "early at [lindex $loads 0] fF" spread "early against late at [join $higher {, }] fF"] {
-    if {![dict get $compared $check] && ($check ne "spread" || [llength $higher])} {
-      error "no port path was timed for the $text check"
+  foreach load $loads {
+    if {![dict get $compared ${load}fF]} {
+      error "no port path was timed at $load fF"
     }
-    puts [format "      %s %s %s: %d port slacks compared, worst difference %.2f ps (%s), tolerance %.1f ps" \
-      $mode $corner $text [dict get $compared $check] [dict get $worst $check] [join [dict get $worst_key $check]] $tolerance]
+    puts [format "      %s %s at %s fF: %d port slacks compared, late minus block %+.2f ps (%s), early minus block %+.2f ps (%s)" \
+      $mode $corner $load [dict get $compared ${load}fF] \
+      [dict get $worst ${load}fF max] [join [dict get $worst_key ${load}fF max]] \
+      [dict get $worst ${load}fF min] [join [dict get $worst_key ${load}fF min]]]
   }
-  if {[dict get $compared ahead]} {
-    puts [format "      %s %s late model against the flat block at %s fF: worst difference %.2f ps (%s), not held to the tolerance" \
-      $mode $corner [join $higher {, }] [dict get $worst ahead] [join [dict get $worst_key ahead]]]
-  }
+  puts [format "      %s %s largest difference %.2f ps, tolerance %.1f ps" $mode $corner $largest $tolerance]
   foreach error [lrange $errors 0 39] {
     puts "FAIL  $error"
   }

@@ -168,7 +168,7 @@ if {$::env(VIEW_SPEF) eq "placement"} {
   read_spef $::env(VIEW_SPEF)
 }
 
-# Late model
+# Timing model
 set name oviedo_dss_${mode}_$corner
 write_timing_model -library_name $name -cell_name oviedo_dss $views/$name.written
 set channel [open $views/$name.written]
@@ -176,20 +176,33 @@ set lines [split [read $channel] "\n"]
 close $channel
 file delete $views/$name.written
 
-# Delay tables of the output arcs
-# Each values line of a cell_rise or cell_fall table under a clock-to-output
-# or combinational arc is keyed by output pin, related pin, arc type and edge.
+# Output tables
+# Each values line of a delay or transition table under a clock-to-output or
+# combinational arc is keyed by output pin, related pin, arc type, edge and
+# quantity.
 set tables {}
+set capacitances {}
+set axes {}
 set pin ""
+set direction ""
 set related ""
 set type ""
 set edge ""
+set quantity ""
 set index -1
 foreach line $lines {
   incr index
   switch -regexp -matchvar match -- $line {
     {^\s*pin\("(.+)"\) \{$} {
       set pin [lindex $match 1]
+    }
+    {^\s*direction : (\w+);$} {
+      set direction [lindex $match 1]
+    }
+    {^\s*capacitance : [0-9.]+;$} {
+      if {$direction eq "output"} {
+        lappend capacitances $index
+      }
     }
     {^\s*timing\(\) \{$} {
       set related ""
@@ -203,10 +216,20 @@ foreach line $lines {
     }
     {^\s*cell_(rise|fall)\(} {
       set edge [lindex $match 1]
+      set quantity delay
+    }
+    {^\s*(rise|fall)_transition\(} {
+      set edge [lindex $match 1]
+      set quantity transition
+    }
+    {^\s*index_1\("([^"]+)"\);$} {
+      if {$edge ne ""} {
+        dict set axes [lindex $match 1] 1
+      }
     }
     {^\s*values\(} {
       if {$edge ne "" && $type in {rising_edge combinational}} {
-        dict set tables $index [list $pin $related $type $edge]
+        dict set tables $index [list $pin $related $type $edge $quantity]
       }
       set edge ""
     }
@@ -215,85 +238,117 @@ foreach line $lines {
 if {![dict size $tables]} {
   error "write_timing_model wrote no output arc"
 }
+if {[dict size $axes] != 1} {
+  error "the output tables of $name have [dict size $axes] load axes, not one"
+}
+set loads [lmap load [split [lindex [dict keys $axes] 0] ,] {string trim $load}]
 
-# Earliest against latest arrival
-# write_timing_model builds each table from the latest arrival at the port
-# plus the output driver's delay into each load, less its delay into the
-# port's own load. The early table is the same table moved by the difference
-# between the earliest and the latest arrival, both timed here at the port's
-# own load with the model's constraints.
-proc arrival_spread {from output edge} {
-  foreach delay {max min} {
-    set found [find_timing_paths {*}$from -${edge}_to $output -path_delay $delay]
-    if {![llength $found]} {
-      error "no $delay path to the $edge edge at [get_full_name $output]"
-    }
-    set arrival($delay) [get_property [lindex [get_property [lindex $found 0] points] end] arrival]
+# Output tables timed on the block
+# write_timing_model adds the output driver's delay into a lumped load and
+# leaves out the wire from the driver to the pin, so at 50 fF its tables run
+# up to 12 ps ahead of the block on the longest wires. Every output table is
+# timed again here on the block itself with the load of each index point at
+# the port, the latest arrival and slew for the late model and the earliest
+# for the early one. The output pins get no capacitance of their own, so the
+# index is the load outside the block alone, which is how they were timed.
+proc port_arrival {from output edge delay} {
+  set found [find_timing_paths {*}$from -${edge}_to $output -path_delay $delay]
+  if {![llength $found]} {
+    error "no $delay path to the $edge edge at [get_full_name $output]"
   }
-  return [expr {$arrival(min) - $arrival(max)}]
+  return [get_property [lindex [get_property [lindex $found 0] points] end] arrival]
 }
 
 set ports {}
 foreach port [concat [all_inputs] [all_outputs]] {
   dict set ports [get_full_name $port] $port
 }
-# Clock-to-output arcs
-set spreads {}
-foreach clock [all_clocks] {
-  set source [get_full_name [lindex [get_property $clock sources] 0]]
-  set_output_delay 0 -clock $clock [all_outputs]
-  foreach key [lsort -unique [dict values $tables]] {
-    lassign $key pin related type edge
-    if {$type eq "rising_edge" && $related eq $source} {
-      dict set spreads $key [arrival_spread [list -from $clock] [dict get $ports $pin] $edge]
+set keys [lsort -unique [dict values $tables]]
+set outputs [all_outputs]
+set figures {}
+foreach load $loads {
+  set_load $load $outputs
+
+  # The parasitics are read again after each load, or the load is timed
+  # without the wire.
+  if {$::env(VIEW_SPEF) eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    read_spef $::env(VIEW_SPEF)
+  }
+
+  # Clock to output
+  foreach clock [all_clocks] {
+    set source [get_full_name [lindex [get_property $clock sources] 0]]
+    set_output_delay 0 -clock $clock $outputs
+    foreach key $keys {
+      lassign $key pin related type edge quantity
+      if {$quantity eq "delay" && $type eq "rising_edge" && $related eq $source} {
+        foreach delay {max min} {
+          dict lappend figures [list {*}$key $delay] \
+            [port_arrival [list -from $clock] [dict get $ports $pin] $edge $delay]
+        }
+      }
+    }
+    unset_output_delay -clock $clock $outputs
+  }
+
+  # Input to output
+  # Both port delays name the same clock, so the arrival counts from zero.
+  set clock [lindex [all_clocks] 0]
+  foreach key $keys {
+    lassign $key pin related type edge quantity
+    if {$quantity eq "delay" && $type eq "combinational"} {
+      set input [dict get $ports $related]
+      set output [dict get $ports $pin]
+      set_input_delay 0 -clock $clock $input
+      set_output_delay 0 -clock $clock $output
+      foreach delay {max min} {
+        dict lappend figures [list {*}$key $delay] [port_arrival [list -from $input] $output $edge $delay]
+      }
+      unset_input_delay -clock $clock $input
+      unset_output_delay -clock $clock $output
     }
   }
-  unset_output_delay -clock $clock [all_outputs]
-}
-# Input-to-output arcs
-# Both port delays name the same clock, so the arrival counts from zero.
-set clock [lindex [all_clocks] 0]
-foreach key [lsort -unique [dict values $tables]] {
-  lassign $key pin related type edge
-  if {$type eq "combinational"} {
-    set input [dict get $ports $related]
-    set output [dict get $ports $pin]
-    set_input_delay 0 -clock $clock $input
-    set_output_delay 0 -clock $clock $output
-    dict set spreads $key [arrival_spread [list -from $input] $output $edge]
-    unset_input_delay -clock $clock $input
-    unset_output_delay -clock $clock $output
+
+  # Transitions
+  # The block keeps one slew for each port and edge, whichever arc reaches it.
+  foreach key $keys {
+    lassign $key pin related type edge quantity
+    if {$quantity eq "transition"} {
+      foreach delay {max min} {
+        dict lappend figures [list {*}$key $delay] [get_property [dict get $ports $pin] slew_${delay}_$edge]
+      }
+    }
   }
 }
 
-# Early model
-set early $lines
-dict for {index key} $tables {
-  if {![dict exists $spreads $key]} {
-    error "no arrival spread for [join $key]"
+# Late and early models
+foreach {model delay} {late max early min} {
+  set written $lines
+  dict for {index key} $tables {
+    if {![regexp {^(\s*values\(")([^"]+)("\);)$} [lindex $written $index] -> head values tail]} {
+      error "unparsed table line [expr {$index + 1}] of $name"
+    }
+    set timed [lmap value [dict get $figures [list {*}$key $delay]] {format %.5f $value}]
+    lset written $index $head[join $timed ,]$tail
   }
-  set spread [dict get $spreads $key]
-  if {![regexp {^(\s*values\(")([^"]+)("\);)$} [lindex $early $index] -> head values tail]} {
-    error "unparsed table line [expr {$index + 1}] of $name"
+  foreach index $capacitances {
+    lset written $index [regsub {[0-9.]+;$} [lindex $written $index] {0.0000;}]
   }
-  set moved [lmap value [split $values ,] {format %.5f [expr {$value + $spread}]}]
-  lset early $index $head[join $moved ,]$tail
+  if {[lindex $written 0] ne "library ($name) \{"} {
+    error "unexpected first line of $name"
+  }
+  set file $views/$name.lib
+  if {$model eq "early"} {
+    lset written 0 "library (${name}_early) \{"
+    set file $views/${name}_early.lib
+  }
+  set channel [open $file w]
+  puts $channel "/* [string totitle $model] timing model of oviedo_dss, mode $mode, corner $corner. Generated by flow/scripts/views.tcl (write_timing_model, output tables timed on the block at each load), do not edit. */"
+  puts -nonewline $channel [join $written "\n"]
+  close $channel
 }
-if {[lindex $early 0] ne "library ($name) \{"} {
-  error "unexpected first line of $name"
-}
-lset early 0 "library (${name}_early) \{"
 
-set channel [open $views/${name}_early.lib w]
-puts $channel "/* Early timing model of oviedo_dss, mode $mode, corner $corner. Generated by flow/scripts/views.tcl (write_timing_model, output arcs moved to the earliest arrival), do not edit. */"
-puts -nonewline $channel [join $early "\n"]
-close $channel
-
-set channel [open $views/$name.lib w]
-puts $channel "/* Late timing model of oviedo_dss, mode $mode, corner $corner. Generated by flow/scripts/views.tcl (write_timing_model), do not edit. */"
-puts -nonewline $channel [join $lines "\n"]
-close $channel
-
-set spread_values [dict values $spreads]
-puts [format "early model: %d delay tables moved by %.2f to %.2f ps" \
-  [dict size $spreads] [tcl::mathfunc::min {*}$spread_values] [tcl::mathfunc::max {*}$spread_values]]
+puts [format "output tables: %d timed at %d loads from %s to %s fF" \
+  [dict size $tables] [llength $loads] [lindex $loads 0] [lindex $loads end]]
