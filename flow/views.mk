@@ -13,10 +13,25 @@ VIEW_INPUTS ?= $(BUILD)/final/final.gds
 
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
+
+# Constraints
+# Every SDC that the views read is named here, so that another configuration
+# (a speed grade) builds its views from its own files. The hand-off folder
+# holds each mode's pair of the ports and the exceptions inside the block.
+MODE_SDC_func ?= constraints/func.sdc
+MODE_SDC_shift ?= constraints/shift.sdc
+HANDOFF_SDC_DIR ?= constraints/handoff
+MODEL_SDC_func ?= $(HANDOFF_SDC_DIR)/model_func.sdc
+MODEL_SDC_shift ?= $(HANDOFF_SDC_DIR)/model_shift.sdc
+MODE_SDCS := $(foreach mode,$(VIEW_MODES),$(MODE_SDC_$(mode)))
+MODEL_SDCS := $(foreach mode,$(VIEW_MODES),$(MODEL_SDC_$(mode)))
+HANDOFF_SOURCES := $(wildcard $(HANDOFF_SDC_DIR)/*.sdc)
+
 MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 EARLY_MODELS := $(MODELS:.lib=_early.lib)
 HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_ports.sdc $(VIEWS)/$(DESIGN)_$(mode)_internal.sdc)
-VIEW_ENV = VIEWS=$(VIEWS) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF)
+VIEW_ENV = VIEWS=$(VIEWS) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_HANDOFF_DIR=$(HANDOFF_SDC_DIR) \
+  VIEW_MODE_SDCS="$(foreach mode,$(VIEW_MODES),$(mode) $(MODE_SDC_$(mode)))"
 
 # With PORT_NUMBERS=yes the constraints come as a pair for each mode and
 # corner, with the clock arrivals that at_mean_arrival would find written as
@@ -44,24 +59,25 @@ $(VIEWS)/$(DESIGN).lef: $(VIEW_INPUTS) flow/scripts/views.tcl
 # Timing models, late and early from one session for each mode and corner
 # An early model matches both patterns. make takes the one with the shorter
 # stem, so the stem is always the mode and corner.
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEW_INPUTS) flow/scripts/views.tcl constraints/handoff/model_func.sdc constraints/handoff/model_shift.sdc
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEW_INPUTS) flow/scripts/views.tcl $(MODEL_SDCS)
 	mkdir -p $(VIEWS)
-	VIEW=liberty VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(VIEW_ENV) \
+	VIEW=liberty VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  VIEW_MODEL_SDC=$(MODEL_SDC_$(word 1,$(subst _, ,$*))) $(VIEW_ENV) \
 	  $(OPENROAD) flow/scripts/views.tcl > $(VIEWS)/liberty_$*.log 2>&1 \
 	  || { tail -5 $(VIEWS)/liberty_$*.log >&2; exit 1; }
 
 # Constraints, the part the top applies and the exceptions inside the block
 ifneq ($(PORT_NUMBERS),yes)
-$(HANDOFF_SDC) &: flow/scripts/views.tcl constraints/func.sdc constraints/shift.sdc $(wildcard constraints/handoff/*.sdc)
+$(HANDOFF_SDC) &: flow/scripts/views.tcl $(MODE_SDCS) $(HANDOFF_SOURCES)
 	mkdir -p $(VIEWS)
 	VIEW=constraints $(VIEW_ENV) $(OPENROAD) flow/scripts/views.tcl > $(VIEWS)/constraints.log 2>&1 \
 	  || { tail -5 $(VIEWS)/constraints.log >&2; exit 1; }
 	touch $(HANDOFF_SDC)
 else
-# The pair must still add up to the block's own SDC, which views.tcl checks
+# The pair must still add up to the mode's own SDC, which views.tcl checks
 # before the numbers are written.
 $(VIEWS)/$(DESIGN)_%_ports.sdc $(VIEWS)/$(DESIGN)_%_internal.sdc: $(VIEW_INPUTS) flow/scripts/views.tcl flow/scripts/sdc_numbers.tcl \
-  constraints/func.sdc constraints/shift.sdc $(wildcard constraints/handoff/*.sdc)
+  $(MODE_SDCS) $(HANDOFF_SOURCES)
 	mkdir -p $(VIEWS)
 	VIEW=constraints VIEW_PORTS=numbers $(VIEW_ENV) $(OPENROAD) flow/scripts/views.tcl > $(VIEWS)/constraints_$*.log 2>&1 \
 	  || { tail -5 $(VIEWS)/constraints_$*.log >&2; exit 1; }
@@ -98,11 +114,12 @@ views-commit: $(VIEWS)/$(DESIGN).lef $(MODELS) $(EARLY_MODELS) $(HANDOFF_SDC)
 # the flat block at its corner, and numbered constraints against the block's
 # own SDC.
 
-# Numbered pair of one mode and corner against the block's SDC: mode, corner,
-# ports, internal, work folder. Each side is timed in a session of its own.
+# Numbered pair of one mode and corner against the configuration's own SDC of
+# that mode: mode, corner, ports, internal, work folder. Each side is timed in
+# a session of its own.
 define check_sdc_numbers
 mkdir -p $(5) && \
-CHECK_CORNER=$(2) CHECK_SDC=constraints/$(1).sdc CHECK_TABLE=$(5)/reference.txt $(VIEW_ENV) \
+CHECK_CORNER=$(2) CHECK_SDC=$(MODE_SDC_$(1)) CHECK_TABLE=$(5)/reference.txt $(VIEW_ENV) \
   $(OPENROAD) tests/check_sdc_numbers.tcl > $(5)/reference.log 2>&1 && \
 CHECK_CORNER=$(2) CHECK_SDC="$(3) $(4)" CHECK_TABLE=$(5)/numbers.txt $(VIEW_ENV) \
   $(OPENROAD) tests/check_sdc_numbers.tcl > $(5)/numbers.log 2>&1 && \
@@ -126,13 +143,13 @@ check-abstract: $(VIEWS)/$(DESIGN).lef
 $(CHECK_VIEW_PAIRS): check-view-%: $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%_early.lib \
   $(if $(filter yes,$(PORT_NUMBERS)),$(VIEWS)/$(DESIGN)_%_ports.sdc $(VIEWS)/$(DESIGN)_%_internal.sdc)
 	status=0; mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LOADS="$(CHECK_LOADS)" \
+	CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LOADS="$(CHECK_LOADS)" CHECK_MODEL_SDC=$(MODEL_SDC_$(word 1,$(subst _, ,$*))) \
 	  CHECK_LIBERTY=$(VIEWS)/$(DESIGN)_$*.lib CHECK_EARLY_LIBERTY=$(VIEWS)/$(DESIGN)_$*_early.lib \
 	  CHECK_DIR=$(VIEWS)/check_$* $(VIEW_ENV) \
 	  $(OPENROAD) tests/check_liberty.tcl > $(VIEWS)/check_liberty_$*.log 2>&1 || status=1; \
 	echo "$* models:"; grep -E "^(FAIL|      |LIBERTY CHECK)" $(VIEWS)/check_liberty_$*.log | tail -8 || true; \
 	if [ "$(PORT_NUMBERS)" = yes ]; then \
-	  $(call check_sdc_numbers,$$mode,$$corner,$(VIEWS)/$(DESIGN)_$*_ports.sdc,$(VIEWS)/$(DESIGN)_$*_internal.sdc,$(VIEWS)/check_sdc_$*) \
+	  $(call check_sdc_numbers,$(word 1,$(subst _, ,$*)),$$corner,$(VIEWS)/$(DESIGN)_$*_ports.sdc,$(VIEWS)/$(DESIGN)_$*_internal.sdc,$(VIEWS)/check_sdc_$*) \
 	    || status=1; \
 	  echo "$* constraints:"; cat $(VIEWS)/check_sdc_$*.log; \
 	fi; \
@@ -146,9 +163,11 @@ $(CHECK_VIEW_PAIRS): check-view-%: $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%
 # a second output 20 ps later only above the middle check load. The damaged
 # arcs must be the only mismatches, those above the middle load at the
 # highest load alone.
-# Numbered constraints must fail with one output delay 20 ps larger.
+# Numbered constraints must fail with one output delay 20 ps larger, and with
+# the port SDC on another configuration's core period.
 BROKEN_VIEWS := $(VIEWS)/broken
 BROKEN_MODEL := func_SS
+BROKEN_CORE_PERIOD ?= 781.25
 BROKEN_LATE := $(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL).lib
 BROKEN_EARLY := $(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib
 
@@ -156,7 +175,7 @@ BROKEN_EARLY := $(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib
 # arcs, work folder
 define check_broken_liberty
 	if CHECK_MODE=$(word 1,$(subst _, ,$(BROKEN_MODEL))) CHECK_CORNER=$(word 2,$(subst _, ,$(BROKEN_MODEL))) \
-	  CHECK_LOADS="$(CHECK_LOADS)" CHECK_LIBERTY=$(1) CHECK_EARLY_LIBERTY=$(2) CHECK_DIR=$(4) $(VIEW_ENV) \
+	  CHECK_LOADS="$(CHECK_LOADS)" CHECK_MODEL_SDC=$(MODEL_SDC_$(word 1,$(subst _, ,$(BROKEN_MODEL)))) CHECK_LIBERTY=$(1) CHECK_EARLY_LIBERTY=$(2) CHECK_DIR=$(4) $(VIEW_ENV) \
 	  $(OPENROAD) tests/check_liberty.tcl > $(4).log 2>&1; then \
 	  echo "The check passed a model with a shifted arc" >&2; exit 1; \
 	fi
@@ -165,6 +184,16 @@ define check_broken_liberty
 	while read -r arc; do \
 	  grep -Fq " $$arc " $(4).log || { echo "The check missed $$arc" >&2; exit 1; }; \
 	done < $(3)
+endef
+
+# Numbered check on a damaged port SDC: damaged copy, file with the text that
+# the misses must contain, work folder, the damage
+define check_broken_sdc
+if $(call check_sdc_numbers,$(word 1,$(subst _, ,$(BROKEN_MODEL))),$(word 2,$(subst _, ,$(BROKEN_MODEL))),$(1),$(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_internal.sdc,$(3)); then \
+  echo "The check passed a numbered SDC with $(4)" >&2; exit 1; \
+fi; \
+grep -E -m 4 "^FAIL" $(3).log; tail -2 $(3).log; \
+grep -Fq " $$(cat $(2)) " $(3).log || { echo "The check missed $$(cat $(2))" >&2; exit 1; }
 endef
 
 check-views-broken: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL).lib $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib \
@@ -184,12 +213,10 @@ check-views-broken: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL).li
 	if [ "$(PORT_NUMBERS)" = yes ]; then \
 	  python3 tests/break_sdc_numbers.py $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_ports.sdc $(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_ports.sdc \
 	    > $(BROKEN_VIEWS)/sdc_ports.txt; \
-	  if $(call check_sdc_numbers,$(word 1,$(subst _, ,$(BROKEN_MODEL))),$(word 2,$(subst _, ,$(BROKEN_MODEL))),$(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_ports.sdc,$(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_internal.sdc,$(BROKEN_VIEWS)/check_sdc); then \
-	    echo "The check passed a numbered SDC with a moved output delay" >&2; exit 1; \
-	  fi; \
-	  grep -E "^(FAIL|SDC NUMBERS)" $(BROKEN_VIEWS)/check_sdc.log; \
-	  grep -Fq " $$(cat $(BROKEN_VIEWS)/sdc_ports.txt) " $(BROKEN_VIEWS)/check_sdc.log \
-	    || { echo "The check missed $$(cat $(BROKEN_VIEWS)/sdc_ports.txt)" >&2; exit 1; }; \
+	  $(call check_broken_sdc,$(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_ports.sdc,$(BROKEN_VIEWS)/sdc_ports.txt,$(BROKEN_VIEWS)/check_sdc,a moved output delay); \
+	  python3 tests/break_sdc_numbers.py $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_ports.sdc $(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_period_ports.sdc \
+	    $(BROKEN_CORE_PERIOD) > $(BROKEN_VIEWS)/sdc_period.txt; \
+	  $(call check_broken_sdc,$(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_period_ports.sdc,$(BROKEN_VIEWS)/sdc_period.txt,$(BROKEN_VIEWS)/check_sdc_period,a core period of $(BROKEN_CORE_PERIOD) ps); \
 	fi
 
 # Release 1.2 views

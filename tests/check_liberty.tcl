@@ -89,7 +89,7 @@ if {[info commands ord::get_db] eq ""} {
   read_liberty -min $early_model
   read_verilog $work/wrapper.v
   link_design oviedo_dss_wrapper
-  read_sdc constraints/handoff/model_$mode.sdc
+  read_sdc $::env(CHECK_MODEL_SDC)
   proc annotate {} {}
   measure_ports $work/model.txt
   exit
@@ -116,7 +116,7 @@ proc check {} {
     read_liberty $liberty_dir/$sram.lib
   }
 
-  read_sdc constraints/handoff/model_$mode.sdc
+  read_sdc $::env(CHECK_MODEL_SDC)
   if {$::env(VIEW_SPEF) eq "placement"} {
     source $platform/setRC.tcl
     proc annotate {} {

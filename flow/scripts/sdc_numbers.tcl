@@ -2,8 +2,8 @@
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS)
-set ports constraints/handoff/${mode}_ports.sdc
-set internal constraints/handoff/${mode}_internal.sdc
+set ports $::env(VIEW_HANDOFF_DIR)/${mode}_ports.sdc
+set internal $::env(VIEW_HANDOFF_DIR)/${mode}_internal.sdc
 file mkdir $views
 
 read_db $::env(VIEW_DB)

@@ -32,11 +32,12 @@ proc sdc_commands {path} {
 }
 
 if {$view eq "constraints"} {
-  foreach mode {func shift} {
-    set pair [list constraints/handoff/${mode}_ports.sdc constraints/handoff/${mode}_internal.sdc]
+  set handoff $::env(VIEW_HANDOFF_DIR)
+  dict for {mode sdc} $::env(VIEW_MODE_SDCS) {
+    set pair [list $handoff/${mode}_ports.sdc $handoff/${mode}_internal.sdc]
     set split [concat [sdc_commands [lindex $pair 0]] [sdc_commands [lindex $pair 1]]]
-    if {$split ne [sdc_commands constraints/$mode.sdc]} {
-      error "constraints/handoff/${mode}_*.sdc no longer add up to constraints/$mode.sdc"
+    if {$split ne [sdc_commands $sdc]} {
+      error "$handoff/${mode}_*.sdc no longer add up to $sdc"
     }
     # With VIEW_PORTS=numbers, sdc_numbers.tcl writes the pair for each corner
     # instead of this copy.
@@ -157,7 +158,7 @@ foreach sram {fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
   read_liberty $liberty_dir/$sram.lib
 }
 
-read_sdc constraints/handoff/model_$mode.sdc
+read_sdc $::env(VIEW_MODEL_SDC)
 
 # Before the routed database exists, VIEW_SPEF=placement times the placed
 # one on estimated wires instead.
