@@ -251,6 +251,10 @@ at +2.9 ps. Hold repair took 460 buffers.
      - 591
      - 460
 
+``make grade-cts`` at commit d073bc2 rebuilt T1's placement and repeated
+T3's tree and classes exactly, then repaired the ``shift`` mode with 75
+more hold buffers, after which every class read the same.
+
 Every class is met on the repaired tree, and the worst path of the block,
 +3.4 ps, is better than release 1.1's +0.4 ps at the same stage and 833.3 ps,
 from which 1.1 reached +10.3 ps at sign-off. The feature chain stays the
@@ -262,7 +266,8 @@ Not run
 -------
 
 * No trial went past the tree stage. Global and detailed routing, the ECO
-  stage, the ``shift`` mode's repair (T2 and T3 ran ``func`` alone), hold
+  stage, the ``shift`` mode's repair (T2 and T3 ran ``func`` alone; ``make grade-cts``
+  added it), hold
   at TT and FF on extracted parasitics and sign-off were not run, so the
   grade's final margin is unknown.
 * Power and IR drop of the grade were not measured.

@@ -54,6 +54,19 @@ port-register skew 48.92 against 48.94 ps, IR drop 2.50%. Release 1.1 as
 R5 rebuilt it reads R2's figures. Figures below are R2's for 1.1 unless
 named otherwise.
 
+**Release 1.3, a 1.28 GHz grade of 1.2: not signed off, not built.** The
+grade (`signoff/oviedo_dss_1280.toml`, `grade/design.json`) is release 1.2
+at a 781.25 ps core clock, with 1.2's RTL, pins and outline
+(`doc/specification.rst`, section Speed grade at 1.28 GHz). Its bench runs
+all ten cases at that clock with a latency of 14 cycles and a throughput of
+1000 permille (landing check). Placed trial T1 at commit 8f75e2c, with
+planned clock arrivals for the hit banks, the shift registers and the
+neuron sums, passed the gate of +19 ps in every path class (worst +22.4 ps).
+Trial T3 built the clock tree with the plan and met every class after
+repair (worst path +3.4 ps at SS). No routed build of the grade exists,
+`make signoff` leaves it out, and a top must keep using 1.2
+(`runs/grade_closure.rst`).
+
 Figures from run R2, by the sign-off command unless named otherwise:
 
 | Target | Limit | Release 1.1 (R2) | Release 1.0 (R1) | Status |
@@ -80,7 +93,7 @@ Records in `runs/`: `release.rst` (R1 to R5), `eco_counter_clear.rst`
 (the 1.2 ECO's development), `r3_signoff.txt`, `r5_signoff.txt`,
 `hold_study.rst`,
 `clocks.rst`, `abc_trial.rst`, `analyses.rst`, `size.rst`, `closure.rst`,
-`runs.rst`, and the layout and density pictures `r5_eco_layout.png`,
+`runs.rst`, `grade_closure.rst` (the 1.28 GHz grade's trials), and the layout and density pictures `r5_eco_layout.png`,
 `r2_layout.png`, `r2_density.png`.
 
 ## Layout of the repository
@@ -111,7 +124,8 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs `signoff` on the lock, the design description, the testbench, coverage
-and mutants, the four-state reset check, synthesis through placement, the
+and mutants, then the lock, design and testbench of release 1.2 and of the
+1.28 GHz grade (each on its own patched copy of the sources), the four-state reset check, synthesis through placement, the
 floorplan and scan check and the scan shift simulation on the placed design
 (each also on a damaged copy, which must fail), and `signoff --early` on the
 placed database. In a clean clone of commit bf3d784 with an empty `HOME`,
@@ -130,6 +144,8 @@ installation of `.ci/run`). Single stages:
     make pictures clock-figures   # layout and density pictures, clock-tree figures
     make eco-src eco-synth eco-csr-test   # release 1.2: patched copy, its synthesis, the counter-clear test
     make eco-layout     # release 1.2: the netlist patch on 1.1's final database, routed among the other wires
+    make grade-place grade-classes   # 1.28 GHz grade: placement with planned arrivals, worst setup by path class
+    make grade-cts      # 1.28 GHz grade: clock tree with planned arrivals, classes on the repaired tree
     make signoff        # every view, both sign-off configurations and the own checks
 
 The release runs follow `make signoff` on the same build, once
@@ -143,6 +159,10 @@ Each stage reruns when the content of its inputs changes. `THREADS` (default
 cache folder.
 
 ## Open items
+
+- The 1.28 GHz grade has placed and tree-stage trials only. Routing, the
+  ECO stage, views, power, IR and sign-off of the grade are still to run,
+  and the tree plan is not yet in its placement (`runs/grade_closure.rst`).
 
 - The flow repeats byte for byte from the same commit since the scan
   stitching fix (R4, R5 and a second build); orders inside the tools that
