@@ -368,4 +368,8 @@ period alone.
        takes every SDC by variable, and its check compares the hand-off
        pair with the configuration's own mode SDCs.
      - The views check, and its damaged copy whose port SDC carries
-       another configuration's period, which must fail.
+       another configuration's period, which must fail: on 1.2's views it
+       fails with 401 mismatches (``make check-views-eco-broken``). The
+       grade's own SDCs were run through the same check on 1.2's database
+       for ``func`` at SS alone, since the grade has no database of its own
+       yet (run record Timing models against the flat block at high loads).

@@ -78,12 +78,17 @@ one. A top that reads the late model alone times hold at the receivers of
 the outputs up to 180 ps optimistic.
 
 Every arc counts from the clock pin, so the clock insertion delay is inside
-it. The models are written without derates, so the top applies its own. The
-early tables are the late ones moved by the difference between the earliest
-and the latest arrival at the port, which keeps the load dependence of the
-output buffer. ``make check-views`` times every port against the flat block
-at each corner, through both models, and fails on any slack more than 5 ps
-apart.
+it. The models are written without derates, so the top applies its own.
+Each output table is timed on the flat block at every load of its index,
+with the wire from the output buffer to the pin, the latest arrival for the
+late model and the earliest for the early one. The output pins carry no
+capacitance, so the index is the load outside the block. ``make
+check-views`` times every port against the flat block at each corner at 5,
+20 and 50 fF, through both models, and fails where a late model is more than
+5 ps faster or an early one more than 5 ps slower than the block. The views
+of 1.1 and 1.2 were revised this way (OVIEDO-DSS releases, section Views
+revision of 1.1 and 1.2); tops that read the earlier models saw outputs up
+to 12 ps early at 50 fF.
 
 Pins
 ----

@@ -199,10 +199,55 @@ Known limits found in 1.2 work
   ``at_mean_arrival`` finds with the SPEF read before the SDC. Read the other
   way round, it picks another register, and the core port budgets move by
   up to 6 ps.
-* At 20 and 50 fF both the late and the early models read up to 12 ps
-  faster than the flat block, because the load sits at the output buffer
-  without the wire to the pin. Above 5 fF the check holds the early model
-  to the late one, not to the flat block.
+* Up to the views revision below, at 20 and 50 fF both the late and the
+  early models read up to 12 ps faster than the flat block, because the load
+  sat at the output buffer without the wire to the pin, and above 5 fF the
+  check held the early model to the late one, not to the flat block.
+
+Views revision of 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models of releases 1.1 (``views/``) and 1.2 (``views/1.2/``) were
+written again from the unchanged final databases (run record Timing models
+against the flat block at high loads). Each output table is now timed on
+the flat block at each load of its index, the latest arrival and slew for
+the late model and the earliest for the early one, and the output pins carry
+no capacitance, so the index is the load outside the block. The check holds
+both models to the flat block at 5, 20 and 50 fF in both directions within
+5 ps, and fails on R5's former models.
+
+.. list-table:: Worst model minus flat block at SS, late / early (ps)
+   :header-rows: 1
+
+   * - Views
+     - 5 fF
+     - 20 fF
+     - 50 fF
+   * - 1.1, before
+     - -1.73 / +0.00
+     - -5.47 / -0.56
+     - -11.98 / -1.49
+   * - 1.1, revised
+     - -0.14 / +0.02
+     - -0.11 / +0.69
+     - -2.18 / +0.69
+   * - 1.2, before
+     - -1.24 / +0.01
+     - -4.32 / -0.22
+     - -9.60 / -0.61
+   * - 1.2, revised
+     - -0.16 / +0.01
+     - -0.13 / +0.07
+     - -0.77 / +0.27
+
+A negative late or positive early figure is optimistic. What is left at
+50 fF comes from linear interpolation between the index points at 46.08 and
+92.16 fF. A top sees the arcs grow by up to 12.05 ps at 50 fF in 1.1 and
+9.60 ps in 1.2. The abstracts, the hand-off SDCs, the setup and hold arcs
+and the input capacitances are unchanged. The views flow now takes every
+SDC by variable, and the numbered check compares each pair with the
+configuration's own mode SDC and fails on a port SDC at another core
+period.
 
 Release 1.1
 -----------

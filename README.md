@@ -182,9 +182,12 @@ cache folder.
   installation; 1.2's numbered SDCs (`views/1.2/`) give the figures as
   numbers, taken with the SPEF read before the SDC (read the other way
   round, the core port budgets move by up to 6 ps).
-- The early Liberty models are derived from the late ones and checked at
-  5, 20 and 50 fF; at 20 and 50 fF both models read up to 12 ps faster than
-  the flat block, so there the early one is held to the late one. SRAM
-  views are typical only, so power and IR are estimates.
+- The timing models of 1.1 and 1.2 were revised (`runs/views_revision.rst`):
+  each output table is timed on the flat block, and both models stay within
+  2.3 ps of it at 5, 20 and 50 fF (the check allows 5 ps). At 50 fF the late
+  model is still up to 2.2 ps faster, from interpolation between index
+  points. Output pins now carry no capacitance, and the transition tables
+  are not checked. SRAM views are typical only, so power and IR are
+  estimates.
 - Three mutants survive, as in 1.0. Margins stay small (+10.3 ps setup SS,
   +2.9 ps hold FF).
