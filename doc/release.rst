@@ -52,8 +52,10 @@ part of the landing check).
 Status: placed trial T1, with planned clock arrivals for the hit banks, the
 two shift registers and the neuron sums, passed the gate of +19 ps in every
 path class (worst +22.4 ps, walker). Trial T2 built the tree with those
-arrivals and repaired it to about -2 ps at SS. The full build has not been
-started, and ``make signoff`` leaves the grade out. The trials are in the
+arrivals and repaired it to about -2 ps at SS, trial T3 planned the
+feature copies, products and seed word as well and met every class on the
+repaired tree (worst +3.4 ps), and trial T4's global route had no overflow
+and read -0.5 ps at SS after repair. The full build has not been started, and ``make signoff`` leaves the grade out. The trials are in the
 run record Speed grade at 1.28 GHz.
 
 Release 1.2 (run R5)

@@ -1,4 +1,4 @@
-Speed grade at 1.28 GHz, trials T0 to T3
+Speed grade at 1.28 GHz, trials T0 to T4
 ========================================
 
 The grade ``oviedo_dss_1280`` is release 1.2 at a 781.25 ps core clock. Its
@@ -262,17 +262,64 @@ tightest: the copies now arrive on time, which took 8 ps from ``fshift``.
 T3 used T1's placement, whose planned arrivals are still T1's; the next
 placement should take T3's plan.
 
+Trial T4: global route
+----------------------
+
+T4 ran the global-route part of 1.1's route stage (global route, repair of
+``func`` on its parasitics, incremental global route) on the tree of
+``make grade-cts``, in a scratch checkout whose route script read the
+grade's database and SDC. Global route had no overflow on any layer
+(18.4% of the resources used, 383,021 um of wire). Repair found 100 setup
+endpoints, resized 34 cells and added 67 buffers, and added 51 hold
+buffers. The stage report and the classes on global-route parasitics:
+
+.. code-block:: text
+
+   func SS   setup WNS     -0.5 ps  hold WNS     10.6 ps
+   func TT   setup WNS    137.4 ps  hold WNS      7.5 ps
+   func FF   setup WNS    213.7 ps  hold WNS      5.1 ps
+   tns max -0.9
+
+.. list-table:: Worst setup at SS by class, global route after repair (ps)
+   :header-rows: 1
+
+   * - Class
+     - T4
+   * - walker
+     - +32.7
+   * - fshift
+     - -0.5
+   * - products
+     - +0.9
+   * - sum
+     - +2.0
+   * - hit_tvalid
+     - +2.5
+   * - seed_word
+     - +3.4
+   * - clear
+     - +51.3
+   * - Cells without taps
+     - 60,127
+
+Release 1.2's build of R5 read -2.5 ps at SS and -0.4 ps of hold at FF at
+the same point, at 833.3 ps, and reached +10.3 ps at sign-off. The grade
+meets the gate for detailed routing: no overflow, and setup within a few ps
+of zero. Every class but the walker now lies within 4 ps of zero, so the
+margin that the detailed route and the ECO stage leave is the open
+question.
+
 Not run
 -------
 
-* No trial went past the tree stage. Global and detailed routing, the ECO
-  stage, the ``shift`` mode's repair (T2 and T3 ran ``func`` alone; ``make grade-cts``
-  added it), hold
+* No trial went past global route. Detailed routing, the ECO stage, hold
   at TT and FF on extracted parasitics and sign-off were not run, so the
-  grade's final margin is unknown.
+  grade's final margin is unknown. T2 and T3 repaired ``func`` alone;
+  ``make grade-cts`` adds the ``shift`` repair.
 * Power and IR drop of the grade were not measured.
-* The class report times SS with placement parasitics and one corner, and
-  reads the tree stage about 3 ps below its own repair.
+* The class report times SS with one corner loaded at placement and on
+  the tree, where it reads about 3 ps below the tree stage's own repair.
+  T4's ran inside the route session, with all three corners loaded.
 * The plan's pull-up of a feed pin moves it a whole buffer level at a
   time, so the north hit banks arrive 18 ps earlier than planned. Hold on
   their read paths was repaired in the tree stage with the rest.

@@ -292,6 +292,20 @@ loaded before it.
      - 57,606
      - 59,868 without taps
      -
+   * - T4
+     - d073bc2, scratch checkout with the route script on the grade
+     - 8
+     - delay-driven
+     - 1.28 GHz grade: global route after repair, gate for detailed routing
+       passed
+     - -0.5 (fshift)
+     - -0.0009
+     - +5.1 at FF
+     - 0
+     -
+     - 57,606
+     - 60,127 without taps
+     -
 
 Records
 -------
@@ -308,5 +322,5 @@ Records
   tree and ABC studies of release 1.1.
 * ``eco_counter_clear.rst``: runs D1 and D2, the counter clear of release
   1.2 as a metal-only ECO on a rebuild of 1.1.
-* ``grade_closure.rst``: trials T0 to T3 of the 1.28 GHz grade, by path
+* ``grade_closure.rst``: trials T0 to T4 of the 1.28 GHz grade, by path
   class, at placement and on the clock tree.

@@ -63,7 +63,9 @@ all ten cases at that clock with a latency of 14 cycles and a throughput of
 planned clock arrivals for the hit banks, the shift registers and the
 neuron sums, passed the gate of +19 ps in every path class (worst +22.4 ps).
 Trial T3 built the clock tree with the plan and met every class after
-repair (worst path +3.4 ps at SS). No routed build of the grade exists,
+repair (worst path +3.4 ps at SS), and trial T4's global route had no
+overflow and read -0.5 ps after repair (1.2 read -2.5 ps there on its way to
++10.3 ps). No detailed-routed build of the grade exists,
 `make signoff` leaves it out, and a top must keep using 1.2
 (`runs/grade_closure.rst`).
 
@@ -160,7 +162,7 @@ cache folder.
 
 ## Open items
 
-- The 1.28 GHz grade has placed and tree-stage trials only. Routing, the
+- The 1.28 GHz grade has trials up to global route only. Detailed routing, the
   ECO stage, views, power, IR and sign-off of the grade are still to run,
   and the tree plan is not yet in its placement (`runs/grade_closure.rst`).
 
