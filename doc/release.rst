@@ -55,7 +55,9 @@ path class (worst +22.4 ps, walker). Trial T2 built the tree with those
 arrivals and repaired it to about -2 ps at SS, trial T3 planned the
 feature copies, products and seed word as well and met every class on the
 repaired tree (worst +3.4 ps), and trial T4's global route had no overflow
-and read -0.5 ps at SS after repair. The full build has not been started, and ``make signoff`` leaves the grade out. The trials are in the
+and read -0.5 ps at SS after repair. A scratch trial (T5) routed it
+without violations, and its ECO stage stopped on a router error. The full
+build has not been run in the repository flow, and ``make signoff`` leaves the grade out. The trials are in the
 run record Speed grade at 1.28 GHz.
 
 Release 1.2 (run R5)

@@ -1,4 +1,4 @@
-Speed grade at 1.28 GHz, trials T0 to T4
+Speed grade at 1.28 GHz, trials T0 to T5
 ========================================
 
 The grade ``oviedo_dss_1280`` is release 1.2 at a 781.25 ps core clock. Its
@@ -309,12 +309,42 @@ of zero. Every class but the walker now lies within 4 ps of zero, so the
 margin that the detailed route and the ECO stage leave is the open
 question.
 
+Trial T5: detailed route and the ECO stage
+------------------------------------------
+
+T5 went on from T4 in the same scratch checkout with 1.1's route, ECO and
+finish scripts pointed at the grade. Detailed routing ended with no
+violation. On the extracted parasitics the route stage read:
+
+.. code-block:: text
+
+   func SS   setup WNS     -3.2 ps  hold WNS    -24.4 ps
+   func TT   setup WNS    148.9 ps  hold WNS    -14.3 ps
+   func FF   setup WNS    209.7 ps  hold WNS     -9.8 ps
+
+against +0.8 ps of setup and -0.8 / -10.3 ps of hold at SS / FF for 1.1 in
+R5 at the same point, which the ECO stage then took to +10.3 ps and
++2.9 ps. The worst hold paths of the grade run from ``scan_in`` ports into
+the functional registers' scan inputs, which the ECO stage repairs in 1.1.
+
+The ECO stage stopped in its first setup repair, with 9 endpoints at
+-3.2 ps::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place2041/Y'
+      and net 'net2041' at grid (72675, 82935): found route to 1 pins, expected 6
+
+``net2041`` is a buffered net of placement that the incremental global
+route did not rebuild to all of its pins. 1.1's ECO stage, which runs the
+same commands, has not met this. Its cause was not found in this session,
+so T5 has no final database, and the margin after the ECO stage is not
+known.
+
 Not run
 -------
 
-* No trial went past global route. Detailed routing, the ECO stage, hold
-  at TT and FF on extracted parasitics and sign-off were not run, so the
-  grade's final margin is unknown. T2 and T3 repaired ``func`` alone;
+* No trial got past the ECO stage, so hold on extracted parasitics was
+  never repaired, and sign-off was not run. The grade's final margin is
+  unknown. T2 and T3 repaired ``func`` alone;
   ``make grade-cts`` adds the ``shift`` repair.
 * Power and IR drop of the grade were not measured.
 * The class report times SS with one corner loaded at placement and on

@@ -306,6 +306,21 @@ loaded before it.
      - 57,606
      - 60,127 without taps
      -
+   * - T5
+     - d073bc2, scratch checkout with the route and ECO scripts on the
+       grade
+     - 8
+     - delay-driven
+     - 1.28 GHz grade: detailed route clean; the ECO stage stopped on
+       RSZ-0074 in its first setup repair
+     - -3.2
+     - -0.0032
+     - -24.4 at SS (``scan_in`` paths, before the ECO stage)
+     - 0
+     - 0
+     - 57,606
+     -
+     - 295,670 um of wire
 
 Records
 -------
@@ -322,5 +337,5 @@ Records
   tree and ABC studies of release 1.1.
 * ``eco_counter_clear.rst``: runs D1 and D2, the counter clear of release
   1.2 as a metal-only ECO on a rebuild of 1.1.
-* ``grade_closure.rst``: trials T0 to T4 of the 1.28 GHz grade, by path
+* ``grade_closure.rst``: trials T0 to T5 of the 1.28 GHz grade, by path
   class, at placement and on the clock tree.

@@ -65,7 +65,9 @@ neuron sums, passed the gate of +19 ps in every path class (worst +22.4 ps).
 Trial T3 built the clock tree with the plan and met every class after
 repair (worst path +3.4 ps at SS), and trial T4's global route had no
 overflow and read -0.5 ps after repair (1.2 read -2.5 ps there on its way to
-+10.3 ps). No detailed-routed build of the grade exists,
++10.3 ps). A scratch trial routed it clean (-3.2 ps setup, -24.4 ps hold
+before the ECO stage), and its ECO stage stopped on a router error
+(RSZ-0074). No build of the grade in the repository flow exists,
 `make signoff` leaves it out, and a top must keep using 1.2
 (`runs/grade_closure.rst`).
 
@@ -162,8 +164,9 @@ cache folder.
 
 ## Open items
 
-- The 1.28 GHz grade has trials up to global route only. Detailed routing, the
-  ECO stage, views, power, IR and sign-off of the grade are still to run,
+- The 1.28 GHz grade has trials up to global route in the repository flow,
+  and a scratch detailed route whose ECO stage stopped on RSZ-0074 (cause
+  not found). The build, the ECO stage, views, power, IR and sign-off of the grade are still to run,
   and the tree plan is not yet in its placement (`runs/grade_closure.rst`).
 
 - The flow repeats byte for byte from the same commit since the scan
