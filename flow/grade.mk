@@ -118,3 +118,9 @@ $(GRADE_CTS)/$(DESIGN).odb: $(GRADE_CTS)/inputs.sha256
 	cat $(GRADE_CTS)/classes.txt
 
 grade-cts: $(GRADE_CTS)/$(DESIGN).odb
+
+# Picture of the grade's placement
+.PHONY: grade-picture
+grade-picture: $(GRADE_PLACE)/$(DESIGN).odb
+	LAYOUT_DEF=$(GRADE_PLACE)/$(DESIGN).def LAYOUT_IMAGE=$(GRADE_PLACE)/$(DESIGN).png LAYOUT_WIDTH=900 \
+	  klayout -b -r flow/scripts/image.py > $(GRADE_PLACE)/picture.log 2>&1 || { tail -5 $(GRADE_PLACE)/picture.log >&2; exit 1; }

@@ -113,6 +113,10 @@ the gate of +19 ps:
      - 0
      - 0
 
+The placement (``t1_grade_placement.png``, written by ``make
+grade-picture``) keeps 1.2's floorplan: the hit banks in the west third,
+the weight memory north centre, the window table east.
+
 The paths that pay for the arrivals kept their room in T1: the SRAM inputs
 +228.0 ps, the loads of ``fshift`` and ``extrap_shift`` +490.2 and
 +396.2 ps, the seed word into the seed register +598.2 ps. The worst crossing

@@ -97,7 +97,8 @@ Records in `runs/`: `release.rst` (R1 to R5), `eco_counter_clear.rst`
 (the 1.2 ECO's development), `r3_signoff.txt`, `r5_signoff.txt`,
 `hold_study.rst`,
 `clocks.rst`, `abc_trial.rst`, `analyses.rst`, `size.rst`, `closure.rst`,
-`runs.rst`, `grade_closure.rst` (the 1.28 GHz grade's trials), and the layout and density pictures `r5_eco_layout.png`,
+`runs.rst`, `grade_closure.rst` (the 1.28 GHz grade's trials, with its placement picture
+`t1_grade_placement.png`), and the layout and density pictures `r5_eco_layout.png`,
 `r2_layout.png`, `r2_density.png`.
 
 ## Layout of the repository
@@ -150,6 +151,7 @@ installation of `.ci/run`). Single stages:
     make eco-layout     # release 1.2: the netlist patch on 1.1's final database, routed among the other wires
     make grade-place grade-classes   # 1.28 GHz grade: placement with planned arrivals, worst setup by path class
     make grade-cts      # 1.28 GHz grade: clock tree with planned arrivals, classes on the repaired tree
+    make grade-picture  # 1.28 GHz grade: picture of the placement
     make signoff        # every view, both sign-off configurations and the own checks
 
 The release runs follow `make signoff` on the same build, once
