@@ -339,7 +339,9 @@ The ECO stage stopped in its first setup repair, with 9 endpoints at
 
 ``net2041`` is a buffered net of placement that the incremental global
 route did not rebuild to all of its pins. 1.1's ECO stage, which runs the
-same commands, has not met this. Its cause was not found in this session,
+same commands, has not met this. A second try with ``-skip_buffering`` on
+that repair stopped at the same net, so the tree is built by another move
+as well. Its cause was not found in this session,
 so T5 has no final database, and the margin after the ECO stage is not
 known.
 
