@@ -5,7 +5,8 @@ Three releases of the seeder slice exist, and a 1.28 GHz grade of the
 third is in progress. Release 1.2 is the current one:
 release 1.1 with a counter clear added in metal only, signed off on run R5,
 an uninterrupted ``make signoff`` of a clean clone that rebuilt 1.1 and the
-ECO (run record Release run R5). Release 1.1 has the function, ports,
+ECO (run record Release run R5). Its timing models were revised in run R6
+(section Views revision of 1.1 and 1.2). Release 1.1 has the function, ports,
 clocks, modes, outline and pins of release 1.0 and takes back clock power
 and hold buffers that 1.0 spent, with spare cells for later metal-only
 ECOs. Release 1.0 stays buildable from its own commit.
@@ -252,6 +253,12 @@ and the input capacitances are unchanged. The views flow now takes every
 SDC by variable, and the numbered check compares each pair with the
 configuration's own mode SDC and fails on a port SDC at another core
 period.
+
+Run R6, one uninterrupted ``make signoff`` of a clean clone of commit
+8cd9bb3, rebuilt both releases with the revised views and ended ``SIGNOFF
+PASS`` on both configurations with every own check passing. Its final DEFs
+are byte-equal to R5's and its sign-off figures equal R5's (run record
+Release run R6, views revision).
 
 Release 1.1
 -----------

@@ -218,3 +218,44 @@ records only.
 ``make ci THREADS=4``, the test command, passed in a clean clone of
 bf3d784 with an empty ``HOME`` in 15 minutes (run by hand beside R5,
 without the package installation of ``.ci/run``).
+
+Release run R6, views revision
+==============================
+
+Run R6 built release 1.1 and the 1.2 ECO in a fresh clone (``/work/r6``)
+of commit 8cd9bb3, which holds the revised timing models and the views
+flow that writes them, with an empty ``build/``, by one uninterrupted
+``make signoff`` at 8 threads (15:46 to 17:35, 109 minutes, beside trials
+of the 1.28 GHz grade and a landing check; no commit was pulled). The
+grade is left out of ``make signoff``, which says so. Result::
+
+    SIGNOFF PASS oviedo_dss: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS oviedo_dss_eco: 32 passed; not applicable: antenna, levels
+    Own checks: 18 of 18 PASS
+
+``rebuilt`` passed on both, so the committed models are the ones the flow
+writes. The final DEFs of 1.1 and of the ECO are byte-equal to R5's, and
+every figure of the sign-off command equals R5's (setup at SS +10.278 and
++10.249 ps, hold at FF +2.862 and +2.865 ps). The ``views`` and
+``eco-views`` own checks now hold both models to the flat block at 5, 20
+and 50 fF, and ``views-broken`` and ``eco-views-broken`` fail on the
+damaged copies, among them a numbered port SDC at 781.25 ps for 1.2.
+
+``signoff run --record`` on R6's build (17:35 to 17:47, both
+configurations side by side) ended ``SIGNOFF PASS oviedo_dss: 30 passed``
+and ``SIGNOFF PASS oviedo_dss_eco: 31 passed`` (not applicable: antenna,
+levels, record, and frozen for 1.1). It left ``runs/signoff.csv``
+unchanged, so commit 8cd9bb3 already holds R6's rows, and the release runs
+were made on R6's build at that commit.
+
+``signoff run --release`` on R6's build at commit 8cd9bb3 (17:47 to 18:00,
+both side by side) ended ``SIGNOFF PASS oviedo_dss: 31 passed; not
+applicable: frozen, antenna, levels`` and ``SIGNOFF PASS oviedo_dss_eco: 32
+passed; not applicable: antenna, levels``. Verdict lines, figures and the
+own checks are in ``r6_signoff.txt``. The views revision is commit 8cd9bb3;
+later commits add records only.
+
+``make ci THREADS=4``, the test command, passed in a clean clone of
+207758c with an empty ``HOME`` in 16 minutes (run by hand beside R6, with
+a lower priority, without the package installation of ``.ci/run``). It now
+runs the lock, design and testbench of the 1.28 GHz grade as well.

@@ -321,6 +321,21 @@ loaded before it.
      - 57,606
      -
      - 295,670 um of wire
+   * - R6
+     - 8cd9bb3, clean clone
+     - 8
+     - delay-driven
+     - views revision of 1.1 and 1.2: ``make signoff`` in 109 minutes,
+       SIGNOFF PASS on both, 18 own checks, ``--record`` and
+       ``--release``; final DEFs byte-equal to R5's
+     - +10.28 (1.1), +10.25 (ECO)
+     - 0
+     - +2.862 (1.1), +2.865 (ECO) at FF
+     - 0
+     - 0 (both)
+     - 57,395 (1.1), 57,598 (patched RTL)
+     - 59,966 without taps, 52 spares taken by the ECO
+     - 8,039 of cells, 23,122 die, unchanged by the ECO
 
 Records
 -------
@@ -331,11 +346,14 @@ Records
 * ``closure.rst``: run F4, each class of miss from F1 and F3 to its cause and
   fix, flow against sign-off, and the final figures.
 * ``analyses.rst``: latency, power, IR drop and outline figures.
-* ``release.rst``: run R1, release 1.0 from a clean clone, and run R2,
-  release 1.1.
+* ``release.rst``: run R1, release 1.0 from a clean clone, run R2,
+  release 1.1, runs R3 to R5 of release 1.2, and run R6, the views
+  revision.
 * ``hold_study.rst``, ``clocks.rst`` and ``abc_trial.rst``: the hold, clock
   tree and ABC studies of release 1.1.
 * ``eco_counter_clear.rst``: runs D1 and D2, the counter clear of release
   1.2 as a metal-only ECO on a rebuild of 1.1.
+* ``views_revision.rst``: the timing models held to the flat block at
+  high loads, before and after.
 * ``grade_closure.rst``: trials T0 to T5 of the 1.28 GHz grade, by path
   class, at placement and on the clock tree.

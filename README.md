@@ -54,6 +54,18 @@ port-register skew 48.92 against 48.94 ps, IR drop 2.50%. Release 1.1 as
 R5 rebuilt it reads R2's figures. Figures below are R2's for 1.1 unless
 named otherwise.
 
+**Views revision of 1.1 and 1.2, SIGNOFF PASS (run R6).** The timing
+models of both releases are now timed on the flat block at every load of
+their index, so a late model is no longer up to 12 ps faster than the block
+at 50 fF (`runs/views_revision.rst`, `doc/release.rst`). Run R6, one
+uninterrupted `make signoff` in a clean clone of commit 8cd9bb3, ended
+`SIGNOFF PASS oviedo_dss: 31 passed` and `SIGNOFF PASS oviedo_dss_eco: 32
+passed`, with all 18 own checks passing, final DEFs byte-equal to R5's and
+R5's figures (`runs/r6_signoff.txt`).
+`--record` on R6's build left `runs/signoff.csv` unchanged, and `--release`
+on it at commit 8cd9bb3 ended `SIGNOFF PASS` on both configurations. The
+views revision is commit 8cd9bb3; later commits add records only.
+
 **Release 1.3, a 1.28 GHz grade of 1.2: not signed off, not built.** The
 grade (`signoff/oviedo_dss_1280.toml`, `grade/design.json`) is release 1.2
 at a 781.25 ps core clock, with 1.2's RTL, pins and outline
@@ -93,8 +105,8 @@ Figures from run R2, by the sign-off command unless named otherwise:
 | Spare cells | about 1% of cell area | 115 groups, 805 cells, 1.06% (`make check`) | none | closed |
 | Hand-off views | committed, rebuilt-checked | `views/`: LEF, 12 Liberty models (late and early), 4 SDCs | built only | closed |
 
-Records in `runs/`: `release.rst` (R1 to R5), `eco_counter_clear.rst`
-(the 1.2 ECO's development), `r3_signoff.txt`, `r5_signoff.txt`,
+Records in `runs/`: `release.rst` (R1 to R6), `views_revision.rst`, `eco_counter_clear.rst`
+(the 1.2 ECO's development), `r3_signoff.txt`, `r5_signoff.txt`, `r6_signoff.txt`,
 `hold_study.rst`,
 `clocks.rst`, `abc_trial.rst`, `analyses.rst`, `size.rst`, `closure.rst`,
 `runs.rst`, `grade_closure.rst` (the 1.28 GHz grade's trials, with its placement picture
