@@ -334,31 +334,24 @@ Resets
 
 Each domain's reset is asserted at once and released by a two-stage
 synchronizer on its own clock. A reset must stay low for at least two
-``fabric_clk`` cycles (6.7 ns). The two resets need no order. The interface
-specification gives the full rules (OVIEDO-DSS interface, Resets), which in
-short are as follows.
+``fabric_clk`` cycles (6.7 ns). The two resets need no order. The streams
+behave as follows. How each AHB transfer ends around either reset, and when
+both overlap, is given in the interface specification (OVIEDO-DSS interface,
+Resets).
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Streams
-     - AHB port during the reset
      - After the release
    * - ``core_rst_n`` alone
      - ``hit_tready`` and ``seed_tvalid`` fall at once, and events in the
        slice are lost
-     - Every transfer ends with ERROR, a waiting one too unless its answer
-       had already crossed
-     - A transfer sampled at the first ``fabric_clk`` edge after the rise
-       ends with ERROR, from the second edge on transfers are served.
-       ``CTRL.ENABLE`` is 0, so ``hit_tready`` stays low until it is written.
+     - ``CTRL.ENABLE`` is 0, so ``hit_tready`` stays low until it is written
    * - ``fabric_rst_n`` alone
      - Not affected, the core keeps processing
-     - ``ahb_hreadyout`` is high and ``ahb_hresp`` low, and the bus is
-       ignored. An access already in the core completes there and its
-       answer is discarded.
-     - A transfer in the first cycle after the rise is accepted and served.
+     - Nothing to set up
 
 The weight memory and the window table keep their content through both
 resets, but it is undefined after power-up. A start-up therefore asserts both

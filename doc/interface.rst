@@ -207,7 +207,8 @@ was stored or dropped. A completed event is handed to the enumerator.
 ``core_rst_n`` falls).
 
 The two bank sets alternate. After reset the first event goes to bank
-set 0. A bank set is free again once the enumerator has walked its event.
+set 0. A bank set is free again from the cycle before the one stamped on its
+event's last word, or at the latest from that cycle.
 
 Seed stream
 -----------
@@ -370,10 +371,11 @@ the next event has arrived in time. A bank set is freed when the walk of its
 event ends, so the beats of event k + 1 are taken in while event k is walked.
 No cycle is lost between events k and k + 1 when event k has at least four
 more candidates than event k + 1 has beats (header included) and event
-k + 1 follows event k on the stream without a gap. For example, 2 x 2 x 3
-events (12 candidates, 8 beats) can follow each other for ever, while a
-4 x 4 x 4 event (64 candidates) may be followed by any event of up to 60
-beats.
+k + 1 follows event k on the stream without a gap (each beat of k + 1 is
+offered in the cycle after the beat before it was taken). For example,
+2 x 2 x 3 events (12 candidates, 8 beats) can follow each other for ever,
+while a 4 x 4 x 4 event (64 candidates) may be followed by any event of up
+to 60 beats.
 
 A candidate waits in a one-entry buffer until the next candidate of its
 event is found, or its walk ends, and then enters the candidate register in
@@ -395,9 +397,11 @@ Control port
 The AHB-Lite slave accepts 32-bit transfers (``hsize`` = 2) at word-aligned
 addresses. ``htrans`` NONSEQ and SEQ start a transfer, IDLE and BUSY are
 answered OKAY with no wait state. Every transfer has wait states while the
-access crosses to the core and back. A transfer ends with OKAY, or with a
-two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then with
-``hreadyout`` high). A write is carried out only when it ends with OKAY.
+access crosses to the core and back. ``ahb_hreadyout`` is high outside the
+slave's own data phases. A transfer ends with OKAY, or with a two-cycle ERROR
+response (``hresp`` high with ``hreadyout`` low, then with ``hreadyout``
+high). A write is carried out only when it ends with OKAY, apart from a
+memory write cut by a core reset.
 ``hrdata`` is 0 except in the last cycle of a read's data phase that ends
 with OKAY.
 
@@ -503,18 +507,26 @@ Registers
      - window table
      - RW
      -
-     - Entry e (0 to 255), lane l (0 or 1) at 0x2000 + 8 e + 4 l
+     - Entry e (0 to 255), lane l (0 or 1) at 0x2000 + 8 e + 4 l,
+       bits [32 l + 31 : 32 l] of the 64-bit entry
 
-Unwritten read-write bits read as 0, and bits outside the fields read as 0.
+Bits outside the fields read as 0.
 Counters are 32 bits, wrap, and are cleared only by the core reset. Register
 writes take effect at once. The memories keep their content through both
 resets. Their content after power-up is undefined.
 
+A count shows in ``CNT_EVENTS``, ``CNT_HITS``, ``CNT_DROPS`` and
+``CNT_FORMAT`` from the second core cycle after the edge that transfers the
+beat, in ``CNT_CANDIDATES`` from the cycle after the candidate's stamp, and in
+``CNT_SEEDS`` from the cycle after the word is on the port.
+
 ``STATUS.IDLE`` is 1 when ``ENABLE`` is 0, the ingest is waiting for a
 header, both bank sets are free, no weight copy is pending and no candidate or
 trailer is in the enumerator or the pipeline. ``INGEST_BUSY`` is 1 in an
-event, ``BANKn_FULL`` while bank set n holds an event not yet walked, and
-``PIPE_BUSY`` while the enumerator or the pipeline holds work.
+event and in the cycle after its last beat, so a header with ``hit_tlast``
+high shows it for that one cycle. ``BANKn_FULL`` is 1 while bank set n holds
+a complete event not yet walked, and ``PIPE_BUSY`` while the enumerator or
+the pipeline holds work.
 
 Weight sets
 ~~~~~~~~~~~
@@ -605,7 +617,8 @@ Core reset alone (``core_rst_n`` low, ``fabric_rst_n`` high):
   sets and in flight are lost. The memories keep their content.
 * A transfer that is waiting when ``core_rst_n`` falls ends with ERROR,
   unless the core's answer had already crossed to the fabric side, in which
-  case it ends with that answer. Every transfer whose address phase is sampled
+  case it ends with that answer. A waiting memory write that ends with ERROR
+  may have been carried out. Every transfer whose address phase is sampled
   while ``core_rst_n`` is low, or at the first rising edge of ``fabric_clk``
   after it rises, ends with ERROR. A transfer sampled at the second rising
   edge after the rise, or later, is served normally. No transfer waits longer
@@ -616,11 +629,19 @@ Core reset alone (``core_rst_n`` low, ``fabric_rst_n`` high):
 Fabric reset alone (``fabric_rst_n`` low, ``core_rst_n`` high):
 
 * ``ahb_hreadyout`` is high and ``ahb_hresp`` low from the moment
-  ``fabric_rst_n`` falls, and the slave ignores the bus. A transfer whose
-  data phase ends while the reset is low therefore ends OKAY without being
-  carried out. The master is expected to be in reset too.
+  ``fabric_rst_n`` falls, and the slave ignores the bus. Every transfer whose
+  data phase ends while the reset is low therefore ends OKAY, and a write
+  among them may or may not be carried out. The master is expected to be in
+  reset too.
 * The core keeps processing. An access that the core has started is completed
   in the core, and its answer is discarded.
 * A transfer in the first cycle after ``fabric_rst_n`` rises is accepted and
   served: ``ahb_hreadyout`` stays low in its data phase until the slave has
   left reset and the answer has come.
+
+Both resets:
+
+* When ``core_rst_n`` rises while the fabric domain is still in reset
+  (``fabric_rst_n`` low, or before the second rising edge of ``fabric_clk``
+  after it rises), the transfer sampled at the first rising edge of
+  ``fabric_clk`` after the core rise is served or ends with ERROR.

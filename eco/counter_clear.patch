@@ -38,7 +38,7 @@ Release 1.2 counter clear, applied to a copy of release 1.1 under build/oviedo_d
          counter[i] <= counter[i] + 32'd1;
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -403,8 +403,8 @@
+@@ -407,8 +407,8 @@
  
  The slave answers ERROR for: a size other than a word, an unaligned
  address, an address outside the map, a memory access while ``STATUS.IDLE``
@@ -49,7 +49,7 @@ Release 1.2 counter clear, applied to a copy of release 1.1 under build/oviedo_d
  
  Registers
  ~~~~~~~~~
-@@ -465,32 +465,32 @@
+@@ -469,32 +469,32 @@
       - [3:0] ``EXTRAP_SHIFT``, [11:8] ``BIN_SHIFT``
     * - 0x040
       - ``CNT_EVENTS``
@@ -88,14 +88,18 @@ Release 1.2 counter clear, applied to a copy of release 1.1 under build/oviedo_d
       - 0
       - Seed words sent (trailers not counted)
     * - 0x1000 to 0x17FC
-@@ -506,10 +506,18 @@
-      - Entry e (0 to 255), lane l (0 or 1) at 0x2000 + 8 e + 4 l
+@@ -511,7 +511,7 @@
+        bits [32 l + 31 : 32 l] of the 64-bit entry
  
- Unwritten read-write bits read as 0, and bits outside the fields read as 0.
+ Bits outside the fields read as 0.
 -Counters are 32 bits, wrap, and are cleared only by the core reset. Register
 +Counters are 32 bits, wrap, and are cleared by the core reset. Register
  writes take effect at once. The memories keep their content through both
  resets. Their content after power-up is undefined.
+ 
+@@ -520,6 +520,14 @@
+ beat, in ``CNT_CANDIDATES`` from the cycle after the candidate's stamp, and in
+ ``CNT_SEEDS`` from the cycle after the word is on the port.
  
 +Release 1.2 adds the counter clear. A write to a counter's address clears
 +that counter, whatever the data, and ends with OKAY. No other register or
@@ -108,7 +112,7 @@ Release 1.2 counter clear, applied to a copy of release 1.1 under build/oviedo_d
  ``STATUS.IDLE`` is 1 when ``ENABLE`` is 0, the ingest is waiting for a
  header, both bank sets are free, no weight copy is pending and no candidate or
  trailer is in the enumerator or the pipeline. ``INGEST_BUSY`` is 1 in an
-@@ -589,6 +597,10 @@
+@@ -601,6 +609,10 @@
       - AHB read, counting
       - A read returns the value of one core cycle between the request and the
         answer.
