@@ -1,5 +1,6 @@
 # Broken copy of the placed database, for the check to refuse
-read_db build/oviedo_dss/place/oviedo_dss.odb
+source flow/scripts/paths.tcl
+read_db $flow_build/place/oviedo_dss.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -51,4 +52,4 @@ $flop setDoNotTouch 0
 [$inst findITerm SI] connect $spare_net
 puts "Broken spares: [$nand getName] B floating, [$flop getName] in front of [$inst getName]"
 
-write_db build/oviedo_dss/broken/oviedo_dss.odb
+write_db $flow_build/broken/oviedo_dss.odb

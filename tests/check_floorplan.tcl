@@ -1,5 +1,6 @@
 # Floorplan and scan targets of the placed oviedo_dss
-set odb_file build/oviedo_dss/place/oviedo_dss.odb
+source flow/scripts/paths.tcl
+set odb_file $flow_build/place/oviedo_dss.odb
 if {[info exists ::env(CHECK_ODB)]} {
   set odb_file $::env(CHECK_ODB)
 }
@@ -31,7 +32,7 @@ set core_height [expr {$core_top - $core_bottom}]
 
 # Outline
 # The starting utilization is the synthesized area (cells and macros) over the core.
-set stat [open [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/oviedo_dss"}]/synth/reports/synth_stat.txt]
+set stat [open $flow_build/synth/reports/synth_stat.txt]
 regexp {Chip area for module '\\oviedo_dss': ([0-9.]+)} [read $stat] -> synth_area
 close $stat
 set starting [expr {100.0 * $synth_area / ($core_width * $core_height)}]
@@ -259,7 +260,7 @@ foreach bterm [$block getBTerms] {
 result [expr {$intruders == 0}] "$intruders supply shapes, vias or pins on M7 inside the bands"
 
 # Feature register copies
-set rtl [open rtl/oviedo_dss.sv]
+set rtl [open [expr {[info exists ::env(CHECK_RTL)] ? $::env(CHECK_RTL) : "rtl/oviedo_dss.sv"}]]
 regexp {parameter\s+int\s+HIDDEN\s*=\s*([0-9]+)} [read $rtl] -> hidden
 close $rtl
 set copies [expr {($hidden + 1) / 2}]

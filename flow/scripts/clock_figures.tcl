@@ -1,15 +1,16 @@
 # Clock tree figures of oviedo_dss at one corner
 # The corner comes from CLOCK_CORNER (SS, TT or FF), and each corner runs in
 # a session of its own, as for the hand-off views.
+source flow/scripts/paths.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set process $::env(CLOCK_CORNER)
 if {$process ni {SS TT FF}} {
   error "CLOCK_CORNER must be SS, TT or FF, not $process"
 }
-set database [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "build/oviedo_dss/final/final.odb"}]
-set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "build/oviedo_dss/final/oviedo_dss.spef"}]
+set database [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$flow_build/final/final.odb"}]
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$flow_build/final/oviedo_dss.spef"}]
 set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "spef"}]
-set records build/oviedo_dss/records
+set records $flow_build/records
 set output [expr {[info exists ::env(CLOCK_FIGURES)] ? $::env(CLOCK_FIGURES) : "$records/clock_figures_$process.txt"}]
 file mkdir [file dirname $output]
 
@@ -33,7 +34,7 @@ foreach macro {fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
 # The placement estimate is for trying the script on a database that has not
 # been routed yet. Its figures are not the routed ones.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $flow_constraints/func.sdc
 if {$parasitics eq "spef"} {
   read_spef $spef
   set source_note "parasitics from $spef"

@@ -1,17 +1,18 @@
 # Repair of one mode on extracted parasitics of the routed oviedo_dss
 # ECO_INPUT and ECO_SPEF name the routed database and its parasitics, and
 # ECO_OUTPUT the database to write, with its SPEF beside it.
+source flow/scripts/paths.tcl
 read_db $::env(ECO_INPUT)
 source flow/scripts/corners.tcl
 source flow/scripts/reports.tcl
 
 set output $::env(ECO_OUTPUT)
 set output_spef [file rootname $output].spef
-set reports build/oviedo_dss/eco/reports
+set reports $flow_build/eco/reports
 file mkdir $reports
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $flow_constraints/$mode.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)

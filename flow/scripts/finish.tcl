@@ -1,9 +1,10 @@
 # Fill, final database, netlist and GDS of oviedo_dss
-read_db build/oviedo_dss/eco/oviedo_dss.odb
+source flow/scripts/paths.tcl
+read_db $flow_build/eco/oviedo_dss.odb
 
 # KLayout is given whole paths, with the build link resolved, so that the
 # relative LEF paths below count from the real folder.
-set final [file normalize build/oviedo_dss/final]
+set final [file normalize $flow_build/final]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Filler cells
@@ -29,7 +30,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $final/oviedo_dss.v
 write_def $final/final.def
-file copy -force build/oviedo_dss/eco/oviedo_dss.spef $final/oviedo_dss.spef
+file copy -force $flow_build/eco/oviedo_dss.spef $final/oviedo_dss.spef
 
 # GDS
 # KLayout reads the DEF with the LEFs named in a technology file made from the

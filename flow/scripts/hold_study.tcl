@@ -3,8 +3,9 @@
 # pins that it feeds. Buffers are counted by the kind of their driver and of
 # the pins they feed, and by the unit that those pins belong to. Reads
 # HOLD_ODB (default: the final database) and writes HOLD_OUT.
-set database [expr {[info exists ::env(HOLD_ODB)] ? $::env(HOLD_ODB) : "build/oviedo_dss/final/final.odb"}]
-set output [expr {[info exists ::env(HOLD_OUT)] ? $::env(HOLD_OUT) : "build/oviedo_dss/records/hold_study.txt"}]
+source flow/scripts/paths.tcl
+set database [expr {[info exists ::env(HOLD_ODB)] ? $::env(HOLD_ODB) : "$flow_build/final/final.odb"}]
+set output [expr {[info exists ::env(HOLD_OUT)] ? $::env(HOLD_OUT) : "$flow_build/records/hold_study.txt"}]
 read_db $database
 set block [ord::get_db_block]
 

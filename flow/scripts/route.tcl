@@ -1,16 +1,17 @@
 # Global and detailed routing of oviedo_dss
-read_db build/oviedo_dss/cts/oviedo_dss.odb
+source flow/scripts/paths.tcl
+read_db $flow_build/cts/oviedo_dss.odb
 source flow/scripts/corners.tcl
 source flow/scripts/reports.tcl
 
-set reports build/oviedo_dss/route/reports
+set reports $flow_build/route/reports
 file mkdir $reports
 
 # Constraints and parasitics
 # The functional mode is repaired here. The shift mode is timed after
 # routing and repaired in the ECO stage.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $flow_constraints/func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
@@ -45,8 +46,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_after_
 
 estimate_parasitics -global_routing
 report_stage $reports global_route_
-write_guides build/oviedo_dss/route/route.guide
-write_db build/oviedo_dss/route/global_route.odb
+write_guides $flow_build/route/route.guide
+write_db $flow_build/route/global_route.odb
 
 # Antennas
 # The ASAP7 technology LEF states no antenna rules, so the check has nothing to
@@ -63,14 +64,14 @@ detailed_route \
 check_antennas -report_file $reports/antenna_routed.rpt
 
 # The extraction below drops the router's patches, so the database is written first.
-write_db build/oviedo_dss/route/oviedo_dss.odb
+write_db $flow_build/route/oviedo_dss.odb
 
 # Timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/oviedo_dss/route/oviedo_dss.spef
+write_spef $flow_build/route/oviedo_dss.spef
 foreach corner $corners {
-  read_spef -corner $corner build/oviedo_dss/route/oviedo_dss.spef
+  read_spef -corner $corner $flow_build/route/oviedo_dss.spef
 }
 
 report_stage $reports
