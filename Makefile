@@ -3,8 +3,15 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
+# Configuration
+# Another configuration (the repaired release) passes its own build folder,
+# design file and constraints folder. The stage scripts find the first and the
+# last through FLOW_BUILD and FLOW_CONSTRAINTS.
 DESIGN := oviedo_dss
 BUILD := build/$(DESIGN)
+DESIGN_FILE := design.json
+CONSTRAINTS := constraints
+CONFIG := $(DESIGN)
 SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
 PLACE := $(BUILD)/place
@@ -17,9 +24,12 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 # DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-export FLOW_HOME THREADS DONT_USE_CELLS
+FLOW_BUILD := $(BUILD)
+FLOW_CONSTRAINTS := $(CONSTRAINTS)
+export FLOW_HOME THREADS DONT_USE_CELLS FLOW_BUILD FLOW_CONSTRAINTS
 
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
+TOP_RTL := $(filter %$(DESIGN).sv,$(RTL))
 
 .PHONY: all synth floorplan place check check-broken check-routing check-routing-broken early image fourstate scanshift scanshift-broken check-eco-spares check-eco-spares-broken ci cts route eco finish views signoff clean FORCE
 all: place
@@ -36,8 +46,18 @@ define stamp
 endef
 
 # Synthesis
+# Another configuration's sources and mode SDC take the place of those that
+# flow/config.mk names.
+SYNTH_SOURCES :=
+ifneq ($(DESIGN_FILE),design.json)
+SYNTH_SOURCES += VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))"
+endif
+ifneq ($(CONSTRAINTS),constraints)
+SYNTH_SOURCES += SDC_FILE=$(CURDIR)/$(CONSTRAINTS)/func.sdc
+endif
+
 $(SYNTH)/inputs.sha256: FORCE
-	$(call stamp,design.json flow/config.mk flow/scripts/synth_keep.tcl constraints/func.sdc $(RTL),$(DONT_USE_CELLS))
+	$(call stamp,$(DESIGN_FILE) flow/config.mk flow/scripts/synth_keep.tcl $(CONSTRAINTS)/func.sdc $(RTL),$(DONT_USE_CELLS))
 
 $(SYNTH)/1_2_yosys.v: $(SYNTH)/inputs.sha256
 	rm -rf $(SYNTH)/1_* $(SYNTH)/clock_period.txt $(SYNTH)/objects $(SYNTH)/reports $(SYNTH)/logs
@@ -50,6 +70,7 @@ $(SYNTH)/1_2_yosys.v: $(SYNTH)/inputs.sha256
 	  OBJECTS_DIR=$(CURDIR)/$(SYNTH)/objects \
 	  NUM_CORES=$(THREADS) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $(SYNTH_SOURCES) \
 	  $(CURDIR)/$@
 
 synth: $(SYNTH)/1_2_yosys.v
@@ -68,7 +89,7 @@ floorplan: $(FLOORPLAN)/3_pdn.odb
 
 # Placement and scan chains
 $(PLACE)/inputs.sha256: $(FLOORPLAN)/3_pdn.odb FORCE
-	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/scripts/platform.tcl flow/scripts/paths.tcl flow/scripts/place.tcl flow/scripts/scan_common.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/spares.tcl constraints/func.sdc,$(DONT_USE_CELLS))
+	$(call stamp,$(FLOORPLAN)/3_pdn.odb flow/scripts/platform.tcl flow/scripts/paths.tcl flow/scripts/place.tcl flow/scripts/scan_common.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl flow/scripts/spares.tcl $(CONSTRAINTS)/func.sdc,$(DONT_USE_CELLS))
 
 $(PLACE)/$(DESIGN).odb: $(PLACE)/inputs.sha256
 	rm -rf $(PLACE)/$(DESIGN).* $(PLACE)/reports
@@ -81,7 +102,7 @@ place: $(PLACE)/$(DESIGN).odb
 
 # Checks
 check: $(PLACE)/$(DESIGN).odb
-	$(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(PLACE)/check_floorplan.log
+	CHECK_RTL=$(TOP_RTL) $(OPENROAD) tests/check_floorplan.tcl 2>&1 | tee $(PLACE)/check_floorplan.log
 
 # The check must fail on a placed database whose window table has been moved
 # 6 um from the east edge, whose first hit bank has been turned by 90 degrees,
@@ -91,7 +112,7 @@ check: $(PLACE)/$(DESIGN).odb
 check-broken: $(PLACE)/$(DESIGN).odb
 	mkdir -p $(BUILD)/broken
 	$(OPENROAD) tests/break_floorplan.tcl
-	if CHECK_ODB=$(BUILD)/broken/$(DESIGN).odb $(OPENROAD) tests/check_floorplan.tcl > $(BUILD)/broken/check.log 2>&1; then \
+	if CHECK_ODB=$(BUILD)/broken/$(DESIGN).odb CHECK_RTL=$(TOP_RTL) $(OPENROAD) tests/check_floorplan.tcl > $(BUILD)/broken/check.log 2>&1; then \
 	  echo "The check passed a broken floorplan" >&2; exit 1; \
 	fi
 	grep FAIL $(BUILD)/broken/check.log
@@ -117,10 +138,10 @@ check-eco-spares-broken:
 	grep "^FAIL .*spare inputs not on their group's tie cell alone" $(ECO_BUILD)/broken_spares/spares.log
 
 early: $(PLACE)/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).odb
+	signoff run signoff/$(CONFIG).toml --early $(PLACE)/$(DESIGN).odb
 
 image: $(PLACE)/$(DESIGN).odb
-	klayout -b -r flow/scripts/image.py
+	LAYOUT_DEF=$(PLACE)/$(DESIGN).def LAYOUT_IMAGE=$(PLACE)/$(DESIGN).png klayout -b -r flow/scripts/image.py
 
 # Four-state reset check (Icarus)
 FOURSTATE := $(BUILD)/fourstate
@@ -210,6 +231,7 @@ ci:
 -include flow/eco_function.mk
 -include flow/eco_layout.mk
 -include flow/grade.mk
+-include flow/repair.mk
 
 clean:
 	rm -rf $(BUILD)

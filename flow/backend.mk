@@ -4,7 +4,7 @@ CTS := $(BUILD)/cts
 ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
-STAGE_SCRIPTS := flow/scripts/paths.tcl flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/stage_report.tcl constraints/func.sdc constraints/shift.sdc
+STAGE_SCRIPTS := flow/scripts/paths.tcl flow/scripts/corners.tcl flow/scripts/reports.tcl flow/scripts/stage_report.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc
 
 # The detailed router's result depends on its thread count, so these stages
 # always run on 8 threads, whatever THREADS the rest of the flow is given.

@@ -18,9 +18,9 @@ VIEW_MODES := func shift
 # Every SDC that the views read is named here, so that another configuration
 # (a speed grade) builds its views from its own files. The hand-off folder
 # holds each mode's pair of the ports and the exceptions inside the block.
-MODE_SDC_func ?= constraints/func.sdc
-MODE_SDC_shift ?= constraints/shift.sdc
-HANDOFF_SDC_DIR ?= constraints/handoff
+MODE_SDC_func ?= $(CONSTRAINTS)/func.sdc
+MODE_SDC_shift ?= $(CONSTRAINTS)/shift.sdc
+HANDOFF_SDC_DIR ?= $(CONSTRAINTS)/handoff
 MODEL_SDC_func ?= $(HANDOFF_SDC_DIR)/model_func.sdc
 MODEL_SDC_shift ?= $(HANDOFF_SDC_DIR)/model_shift.sdc
 MODE_SDCS := $(foreach mode,$(VIEW_MODES),$(MODE_SDC_$(mode)))
