@@ -209,20 +209,23 @@ check-routing-broken:
 	grep FAIL $(ROUTING_BROKEN)/routing.log
 
 # Landing check
+# Release 1.1's function with coverage and mutants, the function of the
+# repaired release and of the grade, then the repaired release through
+# placement with its checks
 ci:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) eco-src
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_eco
+	$(MAKE) repair-src
+	signoff run signoff/$(REPAIR).toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_repair
 	$(MAKE) grade-src
 	signoff run signoff/$(GRADE).toml -j $(THREADS) --only lock,design,bench --out build/signoff/function_1280
-	$(MAKE) eco-csr-test
+	$(MAKE) repair-csr-test
 	$(MAKE) eco-csr-broken
-	$(MAKE) fourstate
-	$(MAKE) check
-	$(MAKE) check-broken
-	$(MAKE) scanshift
-	$(MAKE) scanshift-broken
-	signoff run signoff/$(DESIGN).toml --early $(PLACE)/$(DESIGN).odb
+	$(MAKE) repair-fourstate
+	$(MAKE) repair-check
+	$(MAKE) repair-check-broken
+	$(MAKE) repair-scanshift
+	$(MAKE) repair-scanshift-broken
+	$(MAKE) repair-early
 
 # Later stages, hand-off views and records
 -include flow/backend.mk

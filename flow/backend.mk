@@ -62,19 +62,17 @@ $(FINAL)/final.gds: $(FINAL)/inputs.sha256
 
 finish: $(FINAL)/final.gds
 
-# Full sign-off from a clean checkout: release 1.1 and the 1.2 ECO on its
-# final database, each with the command and the project's own checks. The
-# views of 1.1 and the ECO are built side by side, then both configurations
-# are signed off side by side, and the own checks follow, OWN_JOBS at a time,
-# each with its log and result in build/signoff/own. Every check runs, and
-# the target fails if any of them failed.
+# Full sign-off from a clean checkout: the repaired release, built to GDS
+# and views in a make of its own, then the command and the project's own
+# checks, OWN_JOBS at a time, each with its log and result in
+# build/signoff/own. Every check runs, and the target fails if any of them
+# failed. Release 1.1 and the 1.2 ECO keep their targets (make finish,
+# eco-layout, views, views-eco) but are no longer built here.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 OWN_JOBS ?= 8
 OWN := build/signoff/own
-OWN_CHECKS := fourstate scanshift floorplan routing routing-broken views views-broken \
-  eco-fourstate eco-scanshift eco-spares eco-spares-broken eco-routing eco-routing-broken \
-  eco-patch-broken eco-csr-test eco-csr-broken eco-views eco-views-broken
+OWN_CHECKS := fourstate scanshift floorplan routing routing-broken views views-broken csr-test csr-broken
 
 # One own check: name, command. Its output goes to its log, and PASS or FAIL
 # to its result. Under make -n the line would still run, since it calls
@@ -87,29 +85,22 @@ own_check = $(if $(dry_run),echo "dry run: own check $(1) not run; no result wri
   else echo "FAIL  $(1)  (log in $(OWN)/$(1).log)" > $(OWN)/$(1).result; exit 1; fi)
 
 .PHONY: signoff-checks own-checks $(addprefix own-,$(OWN_CHECKS))
-# The flow of 1.1 is built first, so that the sub-make of views-eco and this
-# make never build the same stage side by side; only views-eco's make then
-# builds the ECO's layout.
 VIEW_JOBS ?= 6
 # The 1.28 GHz grade (oviedo_dss_1280) has passed its placement gate but has
 # no full build yet, so it is left out here.
 signoff:
 	@echo "oviedo_dss_1280: left out, no full build yet (placement trials only: make grade-place grade-classes)"
-	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views views-eco eco-synth
+	$(MAKE) --no-print-directory repair-finish
+	$(MAKE) --no-print-directory repair-views VIEW_JOBS=$(VIEW_JOBS)
 	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
 	mkdir -p build/signoff
 	rm -rf $(OWN)
 	$(if $(dry_run),echo "dry run: sign-off and own checks not run"; exit 0;) status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) \
-	  > build/signoff/$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)_eco $(SIGNOFF_FLAGS) \
-	  > build/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco.log; \
+	signoff run signoff/$(REPAIR).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(REPAIR) $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(REPAIR).log 2>&1 || status=1; \
+	cat build/signoff/$(REPAIR).log; \
 	$(MAKE) --no-print-directory -k -j $(OWN_JOBS) own-checks > build/signoff/own_checks.log 2>&1 || status=1; \
 	echo "Own checks:"; \
 	for check in $(OWN_CHECKS); do \
@@ -120,38 +111,20 @@ signoff-checks:
 own-checks: $(addprefix own-,$(OWN_CHECKS))
 
 own-fourstate:
-	$(call own_check,fourstate,$(MAKE) fourstate)
+	$(call own_check,fourstate,$(MAKE) repair-fourstate)
 own-scanshift:
-	$(call own_check,scanshift,$(MAKE) scanshift NETLIST=$(FINAL)/$(DESIGN).v CHAIN_LIST=$(CTS)/scan_chains.txt SCANSHIFT=$(BUILD)/scanshift_final)
+	$(call own_check,scanshift,$(MAKE) repair-scanshift-final)
 own-floorplan:
-	$(call own_check,floorplan,CHECK_ODB=$(FINAL)/final.odb $(OPENROAD) tests/check_floorplan.tcl)
+	$(call own_check,floorplan,$(MAKE) repair-floorplan-final)
 own-routing:
-	$(call own_check,routing,$(MAKE) check-routing ROUTED_DEF=$(FINAL)/final.def)
+	$(call own_check,routing,$(MAKE) repair-routing)
 own-routing-broken:
-	$(call own_check,routing-broken,$(MAKE) check-routing-broken ROUTED_DEF=$(FINAL)/final.def)
+	$(call own_check,routing-broken,$(MAKE) repair-routing-broken)
 own-views:
-	$(call own_check,views,$(MAKE) check-views)
+	$(call own_check,views,$(MAKE) repair-check-views)
 own-views-broken:
-	$(call own_check,views-broken,$(MAKE) check-views-broken)
-own-eco-fourstate:
-	$(call own_check,eco-fourstate,$(MAKE) fourstate RTL="$(ECO_RTL)" FOURSTATE=$(ECO_BUILD)/fourstate)
-own-eco-scanshift:
-	$(call own_check,eco-scanshift,$(MAKE) scanshift NETLIST=$(ECO_FINAL)/$(DESIGN).v CHAIN_LIST=$(CTS)/scan_chains.txt SCANSHIFT=$(ECO_BUILD)/scanshift)
-own-eco-spares:
-	$(call own_check,eco-spares,$(MAKE) check-eco-spares)
-own-eco-spares-broken:
-	$(call own_check,eco-spares-broken,$(MAKE) check-eco-spares-broken)
-own-eco-routing:
-	$(call own_check,eco-routing,$(MAKE) check-routing ROUTED_DEF=$(ECO_FINAL)/final.def)
-own-eco-routing-broken:
-	$(call own_check,eco-routing-broken,$(MAKE) check-routing-broken ROUTED_DEF=$(ECO_FINAL)/final.def ROUTING_BROKEN=$(ECO_BUILD)/broken_routing)
-own-eco-patch-broken:
-	$(call own_check,eco-patch-broken,$(MAKE) eco-patch-broken)
-own-eco-csr-test:
-	$(call own_check,eco-csr-test,$(MAKE) eco-csr-test)
-own-eco-csr-broken:
-	$(call own_check,eco-csr-broken,$(MAKE) eco-csr-broken)
-own-eco-views:
-	$(call own_check,eco-views,$(MAKE) check-views-eco)
-own-eco-views-broken:
-	$(call own_check,eco-views-broken,$(MAKE) check-views-eco-broken)
+	$(call own_check,views-broken,$(MAKE) repair-check-views-broken)
+own-csr-test:
+	$(call own_check,csr-test,$(MAKE) repair-csr-test)
+own-csr-broken:
+	$(call own_check,csr-broken,$(MAKE) eco-csr-broken)

@@ -140,14 +140,19 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff` on the lock, the design description, the testbench, coverage
-and mutants, then the lock, design and testbench of release 1.2 and of the
-1.28 GHz grade (each on its own patched copy of the sources), the four-state reset check, synthesis through placement, the
-floorplan and scan check and the scan shift simulation on the placed design
-(each also on a damaged copy, which must fail), and `signoff --early` on the
-placed database. In a clean clone of commit bf3d784 with an empty `HOME`,
-`make ci THREADS=4` passed in 15 minutes (run by hand, without the package
-installation of `.ci/run`). Single stages:
+It runs `signoff` on release 1.1's lock, design description, testbench,
+coverage and mutants, then the lock, design and testbench of the repaired
+release 1.2 (`oviedo_dss_repair`) and of the 1.28 GHz grade (each on its own
+patched copy of the sources), the counter-clear test on the repaired copy,
+and the repaired release through placement: its four-state reset check,
+synthesis, floorplan and placement, the floorplan and scan check and the scan
+shift simulation on the placed design (each also on a damaged copy, which
+must fail), and `signoff --early` on the placed database. In a clean clone of
+commit bf3d784 with an empty `HOME`, `make ci THREADS=4` passed in 15 minutes
+(run by hand, without the package installation of `.ci/run`), when it placed
+release 1.1; the repaired release places the same block with one more
+counter clear, and the landing check has not been timed since. Single
+stages:
 
     make synth          # ORFS synthesis
     make floorplan      # floorplan, scan flip-flops, power grid
@@ -164,13 +169,25 @@ installation of `.ci/run`). Single stages:
     make grade-place grade-classes   # 1.28 GHz grade: placement with planned arrivals, worst setup by path class
     make grade-cts      # 1.28 GHz grade: clock tree with planned arrivals, classes on the repaired tree
     make grade-picture  # 1.28 GHz grade: picture of the placement
-    make signoff        # every view, both sign-off configurations and the own checks
+    make repair-src     # repaired release: 1.2's copy with the patches of repair/
+    make repair-place repair-cts repair-route repair-eco repair-finish   # its stages, in build/oviedo_dss_repair
+    make repair-views   # its views, with numbered port constraints (repair-views-commit: into views/1.2.1)
+    make repair-check repair-scanshift repair-early   # its checks through placement (and -broken)
+    make signoff        # the repaired release from a clean checkout to GDS and views, sign-off and own checks
 
 The release runs follow `make signoff` on the same build, once
 `runs/signoff.csv` holds that build's rows (`--record`):
 
     signoff run signoff/oviedo_dss.toml --release -j 7 --out build/signoff/release
     signoff run signoff/oviedo_dss_eco.toml --release -j 7 --out build/signoff/release_eco
+
+A configuration other than release 1.1 runs the same rules in a make of its
+own, with `BUILD` (build folder), `DESIGN_FILE` (design description, from
+which the RTL list is read), `CONSTRAINTS` (folder of the mode and hand-off
+SDCs) and `CONFIG` (sign-off configuration) set to its own values, as
+`flow/repair.mk` does for `oviedo_dss_repair`. The stage scripts take the
+build folder and the constraints folder from `FLOW_BUILD` and
+`FLOW_CONSTRAINTS`. The defaults are release 1.1's.
 
 Each stage reruns when the content of its inputs changes. `THREADS` (default
 8) pins the thread count. Results go to `build/`, which can be a link to a
