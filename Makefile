@@ -235,6 +235,7 @@ ci:
 -include flow/eco_layout.mk
 -include flow/grade.mk
 -include flow/repair.mk
+-include flow/reset_bound.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -20,7 +20,8 @@ REPAIR_MAKE = $(MAKE) --no-print-directory $(REPAIR_SETTINGS)
 
 # Sources
 # Release 1.2's copy with the patches of repair/ on top, in name order. A
-# patch that needs an offset or fuzz stops the build.
+# patch that needs an offset or fuzz stops the build. Release 1.2's cases
+# must come out of the patched generator unchanged.
 $(REPAIR_BUILD)/src.sha256: $(ECO_BUILD)/src.done FORCE
 	$(call stamp,$(ECO_BUILD)/src.sha256 $(REPAIR_DESIGN_FILE) flow/repair.mk $(REPAIR_PATCHES))
 
@@ -37,6 +38,10 @@ $(REPAIR_BUILD)/src.done: $(REPAIR_BUILD)/src.sha256
 	  echo "A repair patch does not apply exactly" >&2; exit 1; \
 	fi
 	@echo "$(words $(REPAIR_PATCHES)) repair patches applied"
+	PYTHONDONTWRITEBYTECODE=1 python3 $(REPAIR_SRC)/model/gen_cases.py | tee $(REPAIR_BUILD)/gen_cases.log
+	for name in $$(ls $(ECO_SRC)/tests/cases); do cmp $(ECO_SRC)/tests/cases/$$name $(REPAIR_SRC)/tests/cases/$$name; done
+	diff <(ls $(ECO_SRC)/tests/cases) <(ls $(REPAIR_SRC)/tests/cases | grep -v "^event_boundary_")
+	test -s $(REPAIR_SRC)/tests/cases/event_boundary_beats.hex
 	touch $@
 
 repair-src: $(REPAIR_BUILD)/src.done

@@ -46,7 +46,9 @@
       "+test=fabric_reset +cases=build/oviedo_dss_repair/src/tests/cases",
       "+test=ahb_rules +cases=build/oviedo_dss_repair/src/tests/cases",
       "+test=disable +cases=build/oviedo_dss_repair/src/tests/cases",
-      "+test=counter_clear +cases=build/oviedo_dss_repair/src/tests/cases"
+      "+test=counter_clear +cases=build/oviedo_dss_repair/src/tests/cases",
+      "+test=fabric_reset_edge +cases=build/oviedo_dss_repair/src/tests/cases",
+      "+test=event_boundary +cases=build/oviedo_dss_repair/src/tests/cases"
     ]
   },
   "spec": "build/oviedo_dss_repair/src/doc/specification.rst",

@@ -82,6 +82,12 @@ to = ["u_fabric_reset.meta", "u_fabric_reset.rst_out"]
 reason = "the fabric reset is asserted at once and released through the fabric domain's reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+to = ["u_ahb_bridge.capture_valid"]
+reason = "the raw fabric reset clears the address capture's valid flag at every fabric_clk edge at which it is low, so that a transfer sampled in reset is dropped; a release inside the flag's setup window may leave it metastable, with the rest of a fabric cycle to settle before ahb_hreadyout is sampled; the bench checks ahb_hreadyout across a release 1.0 ns after an edge (test fabric_reset_edge)"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
 to = ["u_ahb_bridge.u_core_up_sync.meta"]

@@ -25,3 +25,6 @@ foreach process $corners {
     read_liberty -corner $process $liberty_dir/$macro.lib
   }
 }
+
+# The reset bounds run through the synchronizers' clear arcs, which OpenSTA skips by default.
+sta::set_preset_clr_arcs_enabled 1

@@ -25,3 +25,6 @@ foreach tag $vt_tags {
 foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
+
+# The reset bounds run through the synchronizers' clear arcs, which OpenSTA skips by default.
+sta::set_preset_clr_arcs_enabled 1
