@@ -55,6 +55,20 @@ patch = "tests/faults/counter_count_wins.patch"
 command = "make repair-csr-test"
 says = "CSR_CLEAR FAIL"
 
+# The bench's own tests of the two repairs, each seen to fail on the defect
+# put back into the repair's patch
+[[fault]]
+name = "capture_kept_in_reset"
+patch = "tests/faults/capture_kept_in_reset.patch"
+build = "make repair-src"
+fails = "bench"
+
+[[fault]]
+name = "copy_after_header"
+patch = "tests/faults/copy_after_header.patch"
+build = "make repair-src"
+fails = "bench"
+
 # Inputs that the interface accepts and ignores
 [[allow]]
 what = "unread_input"
