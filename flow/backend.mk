@@ -52,13 +52,33 @@ $(ECO)/$(DESIGN).odb: $(ECO)/inputs.sha256
 
 eco: $(ECO)/$(DESIGN).odb
 
+# One more round in the mode that ECO_LAST_ROUND names, on the two rounds'
+# database, for a configuration whose hold drifted past zero when the first
+# round's repairs were routed and extracted. Its reports go to its own folder.
+ECO_LAST_ROUND :=
+ECO_LAST := $(BUILD)/eco_last
+FINISH_FROM := $(if $(ECO_LAST_ROUND),$(ECO_LAST),$(ECO))
+
+$(ECO_LAST)/inputs.sha256: $(ECO)/$(DESIGN).odb FORCE
+	$(call stamp,$(ECO)/$(DESIGN).odb flow/scripts/eco.tcl $(STAGE_SCRIPTS),$(DONT_USE_CELLS) $(ECO_LAST_ROUND))
+
+$(ECO_LAST)/$(DESIGN).odb: override THREADS := 8
+$(ECO_LAST)/$(DESIGN).odb: $(ECO_LAST)/inputs.sha256
+	rm -rf $(ECO_LAST)/*.odb $(ECO_LAST)/*.spef $(ECO_LAST)/eco
+	FLOW_BUILD=$(ECO_LAST) ECO_INPUT=$(ECO)/$(DESIGN).odb ECO_SPEF=$(ECO)/$(DESIGN).spef ECO_OUTPUT=$@ FLOW_MODE=$(ECO_LAST_ROUND) \
+	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_LAST)/eco_$(ECO_LAST_ROUND).log
+	STAGE_ODB=$@ STAGE_SPEF=$(ECO_LAST)/$(DESIGN).spef STAGE_REPORTS=$(ECO_LAST)/reports/final FLOW_MODE=func \
+	  $(OPENROAD) flow/scripts/stage_report.tcl > $(ECO_LAST)/report_func.log 2>&1
+
+eco-last: $(ECO_LAST)/$(DESIGN).odb
+
 # Fill, final database, netlist and GDS
-$(FINAL)/inputs.sha256: $(ECO)/$(DESIGN).odb FORCE
-	$(call stamp,$(ECO)/$(DESIGN).odb flow/scripts/finish.tcl)
+$(FINAL)/inputs.sha256: $(FINISH_FROM)/$(DESIGN).odb FORCE
+	$(call stamp,$(FINISH_FROM)/$(DESIGN).odb flow/scripts/finish.tcl)
 
 $(FINAL)/final.gds: $(FINAL)/inputs.sha256
 	rm -f $(FINAL)/final.* $(FINAL)/$(DESIGN).v $(FINAL)/klayout.lyt
-	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FINAL)/finish.log
+	FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FINAL)/finish.log
 
 finish: $(FINAL)/final.gds
 

@@ -1,6 +1,7 @@
 # Fill, final database, netlist and GDS of oviedo_dss
 source flow/scripts/paths.tcl
-read_db $flow_build/eco/oviedo_dss.odb
+set eco [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "$flow_build/eco"}]
+read_db $eco/oviedo_dss.odb
 
 # KLayout is given whole paths, with the build link resolved, so that the
 # relative LEF paths below count from the real folder.
@@ -30,7 +31,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $final/oviedo_dss.v
 write_def $final/final.def
-file copy -force $flow_build/eco/oviedo_dss.spef $final/oviedo_dss.spef
+file copy -force $eco/oviedo_dss.spef $final/oviedo_dss.spef
 
 # GDS
 # KLayout reads the DEF with the LEFs named in a technology file made from the
