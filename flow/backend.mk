@@ -52,25 +52,26 @@ $(ECO)/$(DESIGN).odb: $(ECO)/inputs.sha256
 
 eco: $(ECO)/$(DESIGN).odb
 
-# One more round in the mode that ECO_LAST_ROUND names, on the two rounds'
-# database, for a configuration whose hold drifted past zero when the first
-# round's repairs were routed and extracted. Its reports go to its own folder.
-ECO_LAST_ROUND :=
-ECO_LAST := $(BUILD)/eco_last
-FINISH_FROM := $(if $(ECO_LAST_ROUND),$(ECO_LAST),$(ECO))
+# Hold at one corner, for a configuration whose hold at that corner reads
+# worse in a session of its own, as sign-off times it, than in the ECO
+# rounds' sessions of all three corners
+HOLD_CORNER :=
+HOLD_MARGIN := 3
+HOLD := $(BUILD)/hold
+FINISH_FROM := $(if $(HOLD_CORNER),$(HOLD),$(ECO))
 
-$(ECO_LAST)/inputs.sha256: $(ECO)/$(DESIGN).odb FORCE
-	$(call stamp,$(ECO)/$(DESIGN).odb flow/scripts/eco.tcl $(STAGE_SCRIPTS),$(DONT_USE_CELLS) $(ECO_LAST_ROUND))
+$(HOLD)/inputs.sha256: $(ECO)/$(DESIGN).odb FORCE
+	$(call stamp,$(ECO)/$(DESIGN).odb flow/scripts/eco_hold.tcl $(STAGE_SCRIPTS),$(DONT_USE_CELLS) $(HOLD_CORNER) $(HOLD_MARGIN))
 
-$(ECO_LAST)/$(DESIGN).odb: override THREADS := 8
-$(ECO_LAST)/$(DESIGN).odb: $(ECO_LAST)/inputs.sha256
-	rm -rf $(ECO_LAST)/*.odb $(ECO_LAST)/*.spef $(ECO_LAST)/eco
-	FLOW_BUILD=$(ECO_LAST) ECO_INPUT=$(ECO)/$(DESIGN).odb ECO_SPEF=$(ECO)/$(DESIGN).spef ECO_OUTPUT=$@ FLOW_MODE=$(ECO_LAST_ROUND) \
-	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_LAST)/eco_$(ECO_LAST_ROUND).log
-	STAGE_ODB=$@ STAGE_SPEF=$(ECO_LAST)/$(DESIGN).spef STAGE_REPORTS=$(ECO_LAST)/reports/final FLOW_MODE=func \
-	  $(OPENROAD) flow/scripts/stage_report.tcl > $(ECO_LAST)/report_func.log 2>&1
+$(HOLD)/$(DESIGN).odb: override THREADS := 8
+$(HOLD)/$(DESIGN).odb: $(HOLD)/inputs.sha256
+	rm -rf $(HOLD)/*.odb $(HOLD)/*.spef $(HOLD)/reports
+	HOLD_CORNER=$(HOLD_CORNER) HOLD_MARGIN=$(HOLD_MARGIN) ECO_INPUT=$(ECO)/$(DESIGN).odb ECO_SPEF=$(ECO)/$(DESIGN).spef ECO_OUTPUT=$@ \
+	  $(OPENROAD) flow/scripts/eco_hold.tcl 2>&1 | tee $(HOLD)/hold.log
+	STAGE_ODB=$@ STAGE_SPEF=$(HOLD)/$(DESIGN).spef STAGE_REPORTS=$(HOLD)/reports/final FLOW_MODE=func \
+	  $(OPENROAD) flow/scripts/stage_report.tcl > $(HOLD)/report_func.log 2>&1
 
-eco-last: $(ECO_LAST)/$(DESIGN).odb
+hold: $(HOLD)/$(DESIGN).odb
 
 # Fill, final database, netlist and GDS
 $(FINAL)/inputs.sha256: $(FINISH_FROM)/$(DESIGN).odb FORCE
