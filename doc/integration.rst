@@ -319,11 +319,30 @@ the edge reaches the reference register.
 
 In the functional mode ``scan_en`` is held at 0. The scan ports are timed in
 this mode too, at 40% of their clock's period, because the last flip-flop of
-each chain also drives functional logic. The resets have no budget. The
-assertion of ``core_rst_n`` must reach every core register and the gated
-stream ports within one core period, and ``fabric_rst_n`` every fabric
-register and ``ahb_hreadyout`` within one fabric period, whatever the clock
-phase, so both may come straight from an asynchronous source.
+each chain also drives functional logic.
+
+The resets have no budget. The assertion of ``core_rst_n`` must reach every
+core register and the gated stream ports within one core period, and
+``fabric_rst_n`` every fabric register and ``ahb_hreadyout`` within one
+fabric period, whatever the clock phase. A port's output delay is part of
+that period, so inside the slice ``hit_tready`` gets 833.3 - 290 = 543.3 ps
+and ``seed_tvalid`` 833.3 - 420 = 413.3 ps. The paths to the two stream
+ports and to the registers behind each synchronizer run through the
+synchronizer's clear arc (``RESETN`` to ``QN``), which OpenSTA times only
+with ``sta::set_preset_clr_arcs_enabled 1``. The flow sets it. The sign-off
+command does not and ends both bounds at the synchronizers' ``RESETN``
+pins, so ``make check-reset-bound``, one of the own checks of ``make
+signoff``, times both resets on the final database of release 1.2 with its
+repairs at SS and FF in both modes. In releases 1.1 and 1.2 these paths were
+not timed. Where they are met, both resets may come straight from an
+asynchronous source.
+
+The timing models of release 1.2 with its repairs carry an arc from the fall
+of ``core_rst_n`` to the fall of ``hit_tready`` and ``seed_tvalid``, so the
+top times its reset source to the receivers of both ports, and its numbered
+constraints bound that path for a top that times the slice flat. Such a top
+must time the clear arcs as well. The models and constraints of 1.1 and 1.2
+have neither, and a top built on them must bound the path itself.
 
 The constraints assume a ``BUFx2_ASAP7_75t_L`` driving every data input, a
 ``BUFx4_ASAP7_75t_L`` driving each clock and 5 fF on every output. Every data

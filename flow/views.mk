@@ -59,7 +59,7 @@ $(VIEWS)/$(DESIGN).lef: $(VIEW_INPUTS) flow/scripts/views.tcl
 # Timing models, late and early from one session for each mode and corner
 # An early model matches both patterns. make takes the one with the shorter
 # stem, so the stem is always the mode and corner.
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEW_INPUTS) flow/scripts/views.tcl $(MODEL_SDCS)
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%_early.lib: $(VIEW_INPUTS) flow/scripts/views.tcl flow/scripts/arc_senses.tcl $(MODEL_SDCS)
 	mkdir -p $(VIEWS)
 	VIEW=liberty VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  VIEW_MODEL_SDC=$(MODEL_SDC_$(word 1,$(subst _, ,$*))) $(VIEW_ENV) \

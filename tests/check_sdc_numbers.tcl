@@ -49,7 +49,8 @@ if {[info commands read_db] eq ""} {
       set command ""
       if {$text eq "" || [string index $text 0] eq "#"} continue
       if {[regexp {^set_(input|output)_delay } $text]} continue
-      if {[regexp {^set_max_delay .*-to \[get_ports } $text]} {
+      # write_sdc gives a bound to several ports as a list of get_ports.
+      if {[regexp {^set_max_delay .*-to \[(list \[)?get_ports } $text]} {
         incr bounds($side)
         continue
       }
@@ -136,6 +137,9 @@ foreach sram {fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
   read_liberty $liberty_dir/$sram.lib
 }
 suppress_message STA 1010
+
+# Through the clear arcs, as the numbers were written
+sta::set_preset_clr_arcs_enabled 1
 
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1

@@ -22,6 +22,11 @@ foreach sram {fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
 }
 suppress_message STA 1010
 
+# The bound from core_rst_n reaches hit_tready and seed_tvalid only through
+# the reset synchronizer's clear arc, and without it gets no numbered copy to
+# them. OpenSTA times such arcs only when asked.
+sta::set_preset_clr_arcs_enabled 1
+
 # Parasitics before the constraints
 # at_mean_arrival picks its register from the timing at the moment the SDC
 # is read, so the parasitics go in first, as in sign-off. They are read again

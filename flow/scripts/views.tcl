@@ -176,6 +176,7 @@ set channel [open $views/$name.written]
 set lines [split [read $channel] "\n"]
 close $channel
 file delete $views/$name.written
+source flow/scripts/arc_senses.tcl
 
 # Output tables
 # Each values line of a delay or transition table under a clock-to-output or

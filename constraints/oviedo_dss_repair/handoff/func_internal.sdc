@@ -14,14 +14,19 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # Asynchronous resets
-# core_rst_n clears the reset synchronizers at once and gates hit_tready and
-# seed_tvalid without a clock edge. Its assertion must reach every register
-# input and both ports within one core cycle, whatever the clock phase.
+# core_rst_n clears the core reset synchronizer at once, and the synchronizer's
+# output gates hit_tready and seed_tvalid without a clock edge. Its assertion
+# must reach every core register input and both ports within one core cycle,
+# whatever the clock phase. Beyond the synchronizer the paths run through its
+# clear arc. A top that times the block flat must time such arcs (in OpenSTA,
+# sta::set_preset_clr_arcs_enabled 1), or this bound ends at the
+# synchronizer's RESETN pins and the two ports go unchecked.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# fabric_rst_n clears the fabric reset synchronizer and the bridge. Its
-# assertion must reach every fabric register input within one fabric cycle.
+# fabric_rst_n clears the fabric reset synchronizer, which holds the bridge's
+# fabric side in reset. Its assertion must reach every fabric register input
+# within one fabric cycle, again through the synchronizer's clear arc.
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n]
 

@@ -6,3 +6,10 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 set_propagated_clock [all_clocks]
+
+# Resets
+# core_rst_n reaches hit_tready and seed_tvalid, and each reset the registers
+# behind its synchronizer, only through the synchronizers' clear arcs. OpenSTA
+# times those arcs only when asked, and without them the model has no arc from
+# core_rst_n to the two ports.
+sta::set_preset_clr_arcs_enabled 1

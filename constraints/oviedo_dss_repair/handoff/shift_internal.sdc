@@ -17,6 +17,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Each reset's assertion must reach every register input and the gated stream
 # ports within one shift cycle. The ports' output delays are 40% of that cycle,
 # so the functional bounds would leave nothing for the ports.
+# As in the functional mode, the paths beyond the synchronizers run through
+# their clear arcs, which a top must time for these bounds to reach the ports.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
