@@ -373,3 +373,89 @@ period alone.
        grade's own SDCs were run through the same check on 1.2's database
        for ``func`` at SS alone, since the grade has no database of its own
        yet (run record Timing models against the flat block at high loads).
+
+Release 1.2.1 review
+--------------------
+
+Release 1.2.1 is release 1.2 with two repairs, laid out anew. Its plan was
+read against 1.2's RTL, interface specification and sign-off configuration,
+and two of 1.2's checks were held to what the documents claimed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - U1
+     - Events of 3 x 3 x 3, a header alone, 1 x 3 x 3 and 2 x 1 x 1 hits,
+       each following the last without a gap, lose two cycles before the
+       fourth, and a header alone, 2 x 2 x 3 and 1 x 1 x 1 lose seven, where
+       the throughput rule allows none. A shadow was held until the event's
+       first item entered R12, and an event started only when its copy had
+       ended.
+     - high
+     - A bank set's context is released when its event's first item enters
+       the candidate register. The output layer's values are copied at R5
+       and travel with the event, ``THRESH`` and ``EXTRAP_SHIFT`` travel in
+       the item flags, the copy starts in the header's own cycle and the
+       event may start with it. The interface specification gives the
+       resulting bounds at the ports.
+     - Bench test ``event_boundary``, which judges every boundary that the
+       rule covers in seven sequences and fails on 1.2 (2, 7 and 1 cycles
+       lost), and the fault ``copy_after_header`` (one cycle lost).
+   * - U2
+     - A write sampled at the last ``fabric_clk`` edge of a fabric reset is
+       carried out, and ``ahb_hreadyout`` falls between clock edges at the
+       release, because the address capture loaded while the reset was low.
+     - high
+     - The raw ``fabric_rst_n`` clears the capture's valid flag at every
+       edge at which it is low.
+     - Bench test ``fabric_reset_edge``, which fails on 1.2, and the fault
+       ``capture_kept_in_reset``.
+   * - U3
+     - The flag of U2 samples the raw reset as data. A release inside its
+       setup window can leave it metastable, with the rest of a fabric cycle
+       to settle before ``ahb_hreadyout`` is sampled.
+     - low
+     - None in the logic, since no ASAP7 scan flip-flop has an asynchronous
+       clear and such a clear has the same exposure. The crossing is listed
+       with this reason.
+     - The bench releases the reset at one phase (1.0 ns after an edge).
+       Other phases were simulated once outside the bench.
+   * - U4
+     - The SRAMs have a typical view only (0.7 V, 25 C) and carry a 10% late
+       and early derate at every corner, while the kit's own cells are 1.37
+       times slower at SS than at TT at the median (1.50 at the 95th
+       percentile) and take 0.77 of their TT delay at FF. With a derate of
+       1.58 founded on that spread, the walker class, a hit-bank read into
+       the compare of the D stage, misses setup at SS by 89.6 ps on run R7's
+       final database (+15.0 ps with the 10% derate).
+     - high
+     - Not restored, because the walker would need the hit banks clocked
+       about 130 ps ahead of it, a clock structure the flow does not have.
+       Setup at SS and hold at FF on paths through the SRAMs are marked as
+       estimates, with the walker's own slack and the SS read time that it
+       tolerates.
+     - The README's table, the integration notes (Known limits) and the
+       specification's timing budget, with the kit's spread printed by
+       ``flow/scripts/corner_ratios.py``.
+   * - U5
+     - The bound from ``core_rst_n`` to ``hit_tready`` and ``seed_tvalid``,
+       on which the rule that no handshake completes in the reset's cycle
+       rests, runs through the reset synchronizer's clear arc. OpenSTA
+       times such an arc only when asked, so the flow, the sign-off command
+       and the models ended the bound at the synchronizer, and the ports
+       were never checked. The fabric reset's bound stopped in the same way.
+     - high
+     - The flow's sessions time the clear arcs. An own check times both
+       resets to the ports and to the registers behind their synchronizers,
+       one corner a session. The repaired release's models carry the arc
+       from ``core_rst_n`` to both ports, and its numbered SDCs the bound.
+     - ``make check-reset-bound`` in ``make signoff`` (run R7), and
+       ``make check-reset-bound-broken``, which fails on a bypassed reset
+       gate and a delayed ``seed_tvalid``. The sign-off command itself does
+       not time the arcs.

@@ -709,7 +709,13 @@ Known limits
 
 * The SRAMs have a typical timing view only. Their delays carry a 10% derate
   instead of 5% at every corner, and timing through them, in the block and
-  in its Liberty models, is an estimate.
+  in its Liberty models, is an estimate. In release 1.2.1 (run R7) the
+  walker, which takes a hit-bank read into its compare within one cycle,
+  has +15.0 ps at SS, so it tolerates an SS clock-to-output of the hit banks
+  of up to 254.8 ps as timed (218 ps in the typical view, 1.17 times as
+  much). With derates founded on the kit's spread between corners (1.58
+  late, 0.67 early, specification, section Timing budget) the walker reads
+  -89.6 ps at SS and hold at FF into the window table -0.6 ps.
 * The fakeram Liberty gives every SRAM the same clock energy whatever its
   size, so no SRAM power figure is a real estimate (Analyses, section
   Power).
