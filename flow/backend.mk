@@ -52,26 +52,31 @@ $(ECO)/$(DESIGN).odb: $(ECO)/inputs.sha256
 
 eco: $(ECO)/$(DESIGN).odb
 
-# Hold at one corner, for a configuration whose hold at that corner reads
-# worse in a session of its own, as sign-off times it, than in the ECO
-# rounds' sessions of all three corners
+# Rounds at one corner each, for a configuration whose paths read worse in
+# a session of one corner, as sign-off times them, than in the ECO rounds'
+# sessions of all three corners: setup at SETUP_CORNER, then hold at
+# HOLD_CORNER, each repaired to its margin in ps
+SETUP_CORNER :=
 HOLD_CORNER :=
+SETUP_MARGIN := 5
 HOLD_MARGIN := 3
-HOLD := $(BUILD)/hold
-FINISH_FROM := $(if $(HOLD_CORNER),$(HOLD),$(ECO))
+CORNER_ECO := $(BUILD)/corner_eco
+FINISH_FROM := $(if $(HOLD_CORNER),$(CORNER_ECO),$(ECO))
 
-$(HOLD)/inputs.sha256: $(ECO)/$(DESIGN).odb FORCE
-	$(call stamp,$(ECO)/$(DESIGN).odb flow/scripts/eco_hold.tcl $(STAGE_SCRIPTS),$(DONT_USE_CELLS) $(HOLD_CORNER) $(HOLD_MARGIN))
+$(CORNER_ECO)/inputs.sha256: $(ECO)/$(DESIGN).odb FORCE
+	$(call stamp,$(ECO)/$(DESIGN).odb flow/scripts/eco_corner.tcl $(STAGE_SCRIPTS),$(DONT_USE_CELLS) $(SETUP_CORNER) $(SETUP_MARGIN) $(HOLD_CORNER) $(HOLD_MARGIN))
 
-$(HOLD)/$(DESIGN).odb: override THREADS := 8
-$(HOLD)/$(DESIGN).odb: $(HOLD)/inputs.sha256
-	rm -rf $(HOLD)/*.odb $(HOLD)/*.spef $(HOLD)/reports
-	HOLD_CORNER=$(HOLD_CORNER) HOLD_MARGIN=$(HOLD_MARGIN) ECO_INPUT=$(ECO)/$(DESIGN).odb ECO_SPEF=$(ECO)/$(DESIGN).spef ECO_OUTPUT=$@ \
-	  $(OPENROAD) flow/scripts/eco_hold.tcl 2>&1 | tee $(HOLD)/hold.log
-	STAGE_ODB=$@ STAGE_SPEF=$(HOLD)/$(DESIGN).spef STAGE_REPORTS=$(HOLD)/reports/final FLOW_MODE=func \
-	  $(OPENROAD) flow/scripts/stage_report.tcl > $(HOLD)/report_func.log 2>&1
+$(CORNER_ECO)/$(DESIGN).odb: override THREADS := 8
+$(CORNER_ECO)/$(DESIGN).odb: $(CORNER_ECO)/inputs.sha256
+	rm -rf $(CORNER_ECO)/*.odb $(CORNER_ECO)/*.spef $(CORNER_ECO)/reports
+	ECO_CHECK=setup ECO_CORNER=$(SETUP_CORNER) ECO_MARGIN=$(SETUP_MARGIN) ECO_INPUT=$(ECO)/$(DESIGN).odb ECO_SPEF=$(ECO)/$(DESIGN).spef \
+	  ECO_OUTPUT=$(CORNER_ECO)/setup.odb $(OPENROAD) flow/scripts/eco_corner.tcl 2>&1 | tee $(CORNER_ECO)/setup.log
+	ECO_CHECK=hold ECO_CORNER=$(HOLD_CORNER) ECO_MARGIN=$(HOLD_MARGIN) ECO_INPUT=$(CORNER_ECO)/setup.odb ECO_SPEF=$(CORNER_ECO)/setup.spef \
+	  ECO_OUTPUT=$@ $(OPENROAD) flow/scripts/eco_corner.tcl 2>&1 | tee $(CORNER_ECO)/hold.log
+	STAGE_ODB=$@ STAGE_SPEF=$(CORNER_ECO)/$(DESIGN).spef STAGE_REPORTS=$(CORNER_ECO)/reports/final FLOW_MODE=func \
+	  $(OPENROAD) flow/scripts/stage_report.tcl > $(CORNER_ECO)/report_func.log 2>&1
 
-hold: $(HOLD)/$(DESIGN).odb
+corner-eco: $(CORNER_ECO)/$(DESIGN).odb
 
 # Fill, final database, netlist and GDS
 $(FINAL)/inputs.sha256: $(FINISH_FROM)/$(DESIGN).odb FORCE

@@ -10,7 +10,7 @@ REPAIR_PATCHES := $(sort $(wildcard repair/*.patch))
 # Every stage and check of release 1.1's flow, run in a make of its own on
 # the repair's folder, sources and constraints
 REPAIR_SETTINGS := BUILD=$(REPAIR_BUILD) DESIGN_FILE=$(REPAIR_DESIGN_FILE) CONSTRAINTS=$(REPAIR_CONSTRAINTS) CONFIG=$(REPAIR) \
-  HOLD_CORNER=FF
+  SETUP_CORNER=SS HOLD_CORNER=FF
 REPAIR_MAKE = $(MAKE) --no-print-directory $(REPAIR_SETTINGS)
 
 .PHONY: repair-src repair-synth repair-floorplan repair-place repair-cts repair-route repair-eco repair-finish \
