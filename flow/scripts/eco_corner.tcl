@@ -51,9 +51,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Incremental global routing replaces the extracted parasitics with its
+# own estimates, under which the hit_tdata paths read 12 ps better, so the
+# extracted ones are read again.
 global_route -start_incremental
+read_spef $::env(ECO_SPEF)
 if {$check eq "setup"} {
-  repair_timing -setup -setup_margin $::env(ECO_MARGIN) -sequence "unbuffer,vt_swap,sizeup,swap" -verbose
+  repair_timing -setup -setup_margin $::env(ECO_MARGIN) -sequence "vt_swap,sizeup" -verbose
 } else {
   # One delay for each endpoint below the margin
   set index 0
