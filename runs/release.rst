@@ -259,3 +259,83 @@ later commits add records only.
 207758c with an empty ``HOME`` in 16 minutes (run by hand beside R6, with
 a lower priority, without the package installation of ``.ci/run``). It now
 runs the lock, design and testbench of the 1.28 GHz grade as well.
+
+Release run R7, release 1.2.1
+=============================
+
+Run R7 built release 1.2.1 (``oviedo_dss_repair``) in a fresh clone
+(``/work/r7``) of commit 64dec34 with an empty ``build/``, by ``make
+repair-finish`` at 8 threads for the back-end stages, beside a dry run of
+the same flow on release 1.2's RTL (run RD1, ``repair_dry_run.rst``) and the
+landing check. It is not one uninterrupted build. Synthesis through the
+ECO stage ran at 64dec34. The ECO stage's final report then read hold at FF
+-1.8 ps into the window table's address, and two flow commits were pulled
+before the stages they add: a hold stage at one corner (38a07ed), then the
+views (921e728), after which ``make signoff`` found every stage up to date
+by input hash and ran the sign-off and the own checks (03:00 to 03:52)::
+
+    SIGNOFF FAIL oviedo_dss_repair (not signed off): 29 passed; failed: slack, record; not applicable: frozen, antenna, levels
+    fail setup/func/SS: -0.002016 ns (at least 0), hit_tdata[19] to u_ingest.wr_data[8]$_DFFE_PP_/D; 4 of 13657 endpoints miss, by 0.005437 ns in all
+    error run: runs/signoff.csv has no row for oviedo_dss_repair: run once with --record, and commit it
+
+Own checks: 9 of 11 passed; ``views`` and ``views-broken`` failed (below).
+
+Two figures of the sign-off command differ from the flow's sessions on the
+same database. Hold at FF into ``u_extrap.u_table`` read -1.8 ps in a
+session of FF alone and +3.0 ps in the ECO rounds' sessions, which load SS,
+TT and FF together, and setup at SS on four ``hit_tdata`` inputs into
+``u_ingest.wr_data`` read -2.0 ps in a session of SS alone and +9.9 ps in
+the flow's. A session of one corner that reads the flow's SPEF reproduces
+sign-off's figures exactly (-1.79 ps and -2.02 ps), and starting the
+incremental global route in it changes neither. The cause inside the
+three-corner sessions was not isolated. For the inputs it is likely the
+reference register of ``at_mean_arrival``, which is the register nearest
+the mean at every loaded corner, so a session of three corners picks
+another register than a session of SS alone. The one-corner stage
+(``flow/scripts/eco_corner.tcl``) therefore repairs in sessions of one
+corner each. Its setup round repairs by threshold swaps and upsizing alone,
+because with ``unbuffer`` and ``swap`` in the move list it stopped on
+RSZ-0074 (``_096499_/Y``), as the ECO stage of RD1 and the grade's trial T5
+did. Its hold round puts one BUFx2 before each endpoint under 3 ps. On
+R7's ECO database the setup round swapped one cell's threshold and
+rerouted its nets, after which the ``hit_tdata`` path read +16.5 ps (worst
+setup +9.88 ps at SS), and the hold round brought the table address to
++3.0 ps at FF.
+
+The ``views`` check fails on one arc of each model,
+``fabric_rst_n rise max``: the late model is 64.4 ps pessimistic against
+the flat block at SS (tolerance 5 ps), and ``views-broken`` then counts one
+failure more than it planted. The repair of the fabric reset made the raw
+``fabric_rst_n`` a data input of ``u_ahb_bridge.capture_valid``, bounded
+by ``set_max_delay -ignore_clock_latency``, and the model's setup arc for it
+takes in the capture clock's latency, which the flat bound ignores. The
+model is safe for a top but not exact, and the views flow does not re-time
+input setup arcs on the flat block as it does output tables.
+
+.. list-table:: Sign-off figures of R7 (release 1.2.1) against R6 (1.1)
+   :header-rows: 1
+
+   * - Figure
+     - R7
+     - R6 (1.1)
+   * - Setup ``func`` SS / TT / FF (ps)
+     - -2.0 / +153.2 / +236.0
+     - +10.3 / +162.0 / +224.1
+   * - Setup ``shift`` SS (ps)
+     - +19.2
+     - +70.5
+   * - Hold ``func`` SS / TT / FF (ps)
+     - +9.2 / +7.0 / +3.0
+     - +13.5 / +7.2 / +2.9
+   * - Synthesis cells, placed cells
+     - 57,787, 61,260
+     - 57,395, not compared
+   * - Standard-cell power (clock, registers, logic), total
+     - 7.78 mW (2.66, 2.80, 2.33), 49.67 mW
+     - 7.71 mW, 49.6 mW
+   * - IR drop
+     - 2.48%
+     - 2.50%
+   * - Wire length
+     - 301,574 um
+     - 300,294 um

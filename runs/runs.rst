@@ -336,6 +336,37 @@ loaded before it.
      - 57,395 (1.1), 57,598 (patched RTL)
      - 59,966 without taps, 52 spares taken by the ECO
      - 8,039 of cells, 23,122 die, unchanged by the ECO
+   * - RD1
+     - de702a9 (worktree)
+     - 8
+     - delay-driven
+     - the repaired release's flow on release 1.2's RTL, no patch: GDS, views
+       and sign-off (``SIGNOFF FAIL`` on slack, clocks, rebuilt, record); the
+       ECO stage's first try stopped on RSZ-0074
+     - +10.8
+     - 0
+     - -0.55 at FF (``u_enum.r0_x0[14]`` scan input)
+     - 0
+     - 0
+     - 57,606
+     - 59,835 without taps and fillers
+     - 297,217 um of wire
+   * - R7
+     - 64dec34, clean clone; 38a07ed and 921e728 pulled before the hold
+       stage and the views
+     - 8
+     - delay-driven
+     - release 1.2.1 to GDS and views, ``make signoff``: ``SIGNOFF FAIL`` on
+       slack (setup at SS -2.0 ps on four ``hit_tdata`` inputs) and record
+       (no row yet), own checks ``views`` and ``views-broken`` failed
+     - -2.0
+     - -0.0054
+     - +3.0 at FF (after the hold stage)
+     - 0
+     - 0
+     - 57,787
+     - 61,260 with taps
+     - 301,574 um of wire
 
 Records
 -------
@@ -357,3 +388,8 @@ Records
   high loads, before and after.
 * ``grade_closure.rst``: trials T0 to T5 of the 1.28 GHz grade, by path
   class, at placement and on the clock tree.
+* ``repairs.rst``: the two repairs of release 1.2, their tests on 1.2 and on
+  the repaired RTL.
+* ``repair_dry_run.rst``: run RD1, the repaired release's flow on 1.2's RTL.
+* ``release.rst``, sections Release run R7 and Release run R8: release
+  1.2.1.
