@@ -4,10 +4,11 @@
 # together: the window table's address at FF (hold -1.8 ps against +3.0 ps)
 # and the hit_tdata inputs at SS (setup -2.0 ps against +9.9 ps). With
 # ECO_CHECK setup, endpoints below ECO_MARGIN (ps) at ECO_CORNER are repaired
-# by resizing, threshold and pin swaps alone, since the resizer cannot build
-# buffer trees on a routed database. With ECO_CHECK hold, every functional
-# endpoint below the margin gets one BUFx2 in front of its pin. Only new and
-# resized cells are legalized, and only the nets on them are routed again.
+# by threshold swaps and upsizing alone, since the resizer's other moves stop
+# a session on a routed database (RSZ-0074). With ECO_CHECK hold, every
+# functional endpoint below the margin gets one BUFx2 in front of its pin.
+# Only new and resized cells are legalized, and only the nets on them are
+# routed again.
 source flow/scripts/paths.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set liberty_dir $platform/lib/NLDM
@@ -51,11 +52,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Incremental global routing replaces the extracted parasitics with its
-# own estimates, under which the hit_tdata paths read 12 ps better, so the
-# extracted ones are read again.
 global_route -start_incremental
-read_spef $::env(ECO_SPEF)
 if {$check eq "setup"} {
   repair_timing -setup -setup_margin $::env(ECO_MARGIN) -sequence "vt_swap,sizeup" -verbose
 } else {
