@@ -1,17 +1,123 @@
 OVIEDO-DSS releases
 ===================
 
-Three releases of the seeder slice exist, and a 1.28 GHz grade of the
-third is in progress. Release 1.2 is the current one:
-release 1.1 with a counter clear added in metal only, signed off on run R5,
-an uninterrupted ``make signoff`` of a clean clone that rebuilt 1.1 and the
-ECO (run record Release run R5). Its timing models were revised in run R6
-(section Views revision of 1.1 and 1.2). Release 1.1 has the function, ports,
-clocks, modes, outline and pins of release 1.0 and takes back clock power
-and hold buffers that 1.0 spent, with spare cells for later metal-only
-ECOs. Release 1.0 stays buildable from its own commit.
+Four releases of the seeder slice exist. Release 1.2.1 is the current one:
+release 1.2 with two repairs, laid out anew and signed off on run R7
+(section Release 1.2.1). Release 1.2 is release 1.1 with a counter clear
+added in metal only, signed off on run R5, and its timing models were
+revised in run R6 (section Views revision of 1.1 and 1.2). Release 1.1 has
+the function, ports, clocks, modes, outline and pins of release 1.0 and
+takes back clock power and hold buffers that 1.0 spent, with spare cells
+for later metal-only ECOs. A 1.28 GHz grade of release 1.2 was begun and
+not built (section Release 1.3). Release 1.0 stays buildable from its own
+commit, and releases 1.1 and 1.2 from commit 8cd9bb3.
 
-Release 1.3 (in progress)
+Release 1.2.1 (run R7)
+----------------------
+
+Changes
+~~~~~~~
+
+Two defects of release 1.2 are repaired. Nothing else changes in the
+function, the ports, the registers or the latency (14 cycles).
+
+* Throughput across events. An event could start only once its four-word
+  weight copy had ended, and the copy for an event of bank set b waited
+  until the first item of the previous event of b reached R12. So up to
+  seven cycles were lost at a boundary that the throughput rule covers
+  (for example a header alone, a 2 x 2 x 3 event and a 1 x 1 x 1 event). A
+  bank set's context is now released when its event's first item enters
+  the candidate register, the output layer's weights, bias and shift
+  travel with the event from R5 and the threshold and extrapolation shift
+  in the item flags, and the copy starts in the header's own cycle with
+  the event free to start in the next. The interface specification
+  (Throughput) gives the resulting bounds at the ports: the first stamp of
+  an event comes no sooner than 6 cycles after its last beat, after its
+  header, and after the first stamp of the previous event of its bank set.
+* A transfer sampled in a fabric reset. A write whose address phase was
+  sampled at the last ``fabric_clk`` edge of a fabric reset was carried
+  out, and ``ahb_hreadyout`` fell between clock edges at the release. The
+  raw ``fabric_rst_n`` now clears the address capture at every edge at
+  which it is low, so such a transfer ends OKAY at the next edge and is not
+  carried out (interface specification, Resets).
+
+Both are patches on release 1.2's sources (``repair/throughput.patch``,
+``repair/fabric_reset.patch``), applied by ``make repair-src`` to a copy in
+``build/oviedo_dss_repair/src``; ``rtl/`` and the cases of 1.1 stay as they
+are. The bench gains ``event_boundary`` and ``fabric_reset_edge``, each
+failing on release 1.2 and on a planted fault (run record Repairs of
+release 1.2). The configuration is ``signoff/oviedo_dss_repair.toml`` with
+the specification's limits, and the block is laid out anew by release
+1.1's stages (``make repair-finish``), with the repair's own mode and
+hand-off SDCs in ``constraints/oviedo_dss_repair``. Its views are in
+``views/1.2.1``. Pins, outline, floorplan, grid and clock structure are
+1.1's, so a top that used 1.2 swaps the views; the netlist and the GDS are
+new.
+
+Two checks that were weaker than the documents claimed are restored or
+listed:
+
+* The reset bounds. The bound from ``core_rst_n`` to ``hit_tready`` and
+  ``seed_tvalid`` runs through the reset synchronizer's clear arc, which
+  OpenSTA times only when asked, so in 1.1 and 1.2 the two ports were never
+  checked. The flow now times the clear arcs, ``make check-reset-bound``
+  times both resets at SS and FF in both modes (the sign-off command does
+  not), and 1.2.1's models carry the arc and its numbered SDCs the bound.
+  The models and SDCs of 1.1 and 1.2 still lack them.
+* The SRAMs' typical-only view. Setup at SS and hold at FF on paths through
+  a macro are estimates. The walker has +15.0 ps at SS with the 10% derate
+  and -89.6 ps with a derate founded on the kit's spread between corners
+  (specification, Timing budget; integration notes, Known limits).
+
+The ECO of release 1.2 (``eco/counter_clear.eco``, ``make eco-layout``,
+``signoff/oviedo_dss_eco.toml``) is no longer part of ``make signoff`` or
+the landing check. Its scripts stay in the tree and run at commit 8cd9bb3
+(release run R6).
+
+Status
+~~~~~~
+
+Run R8 ended ``SIGNOFF PASS oviedo_dss_repair: 30 passed; not applicable:
+frozen, antenna, levels, record`` with ``--record`` (run record Release run
+R8). It finished the layout of run R7, whose sign-off had failed on setup at
+SS (-2.0 ps on four ``hit_tdata`` inputs): sign-off times one corner a
+session and read that path and a hold path at FF below zero, where the
+flow's three-corner sessions read them positive, so a one-corner ECO stage
+was added after the ECO stage. Nine of the eleven own checks pass. The
+``views`` check and its damaged copy fail on the ``fabric_rst_n`` setup arc
+of every model, which is 36 to 64 ps pessimistic against the flat block,
+so 1.2.1 is not signed off in full, and ``--release`` was not run.
+
+.. list-table:: Sign-off figures, release 1.2.1 (R8) against 1.1 (R2)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2.1 (R8)
+     - 1.1 (R2)
+   * - Setup ``func`` SS / TT / FF
+     - +9.88 / +163.7 / +242.0 ps
+     - +10.3 / +162.6 / +224.1 ps
+   * - Setup ``shift`` SS
+     - +19.2 ps
+     - +70.5 ps
+   * - Hold SS / TT / FF, both modes
+     - +9.2 / +7.0 / +3.0 ps
+     - +13.5 / +7.2 / +2.9 ps
+   * - Reset bounds at SS (own check): ``hit_tready``, ``seed_tvalid``
+     - +168.8 ps, +101.7 ps
+     - not timed
+   * - Standard-cell power, total
+     - 7.78 mW, 49.67 mW
+     - 7.71 mW, 49.6 mW
+   * - IR drop
+     - 2.48%
+     - 2.43% / 2.50%
+   * - Synthesized, placed cells
+     - 57,787, 61,260 with taps
+     - 57,395, 59,161 without taps
+
+
+Release 1.3 (not built)
 -------------------------
 
 Release 1.3 is a speed grade of release 1.2 at 1.28 GHz (781.25 ps, 32 times

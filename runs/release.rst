@@ -339,3 +339,39 @@ input setup arcs on the flat block as it does output tables.
    * - Wire length
      - 301,574 um
      - 300,294 um
+
+Release run R8, release 1.2.1
+=============================
+
+Run R8 finished R7's layout with the one-corner ECO stage. Its clone
+(``/work/r8``, commit 3c489e4) took R7's databases from synthesis to the
+ECO stage by copy, and ``make repair-finish`` found them up to date by
+input hash and ran the new stage, the finish and the views (04:02 to
+04:45). The setup round at SS swapped one cell's threshold and rerouted its
+nets; the hold round at FF put one BUFx2 before ``u_extrap.u_table``'s
+``addr_in[5]`` (-1.8 ps) and rerouted its two nets, both without router
+violations. The flow's final report read setup +9.9 / +169.8 / +242.6 ps
+and hold +9.2 / +5.2 / +3.0 ps at SS / TT / FF. The views were committed
+(b0bbdd7), and the sign-off command with ``--record`` and the own checks ran
+side by side by hand, as ``make signoff`` runs them one after the other::
+
+    SIGNOFF PASS oviedo_dss_repair: 30 passed; not applicable: frozen, antenna, levels, record
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    Own checks: 9 of 11 PASS; FAIL views, FAIL views-broken
+
+Sign-off figures: setup ``func`` +9.88 / +163.7 / +242.0 ps and ``shift``
++19.2 ps at SS; hold +9.2 / +7.0 / +3.0 ps at SS / TT / FF in both modes;
+standard-cell power 7.78 mW of 49.67 mW; IR drop 2.48%; 61,260 placed
+cells; 301,574 um of wire. Mutants pass with the three survivors of 1.1,
+and both faults of the repairs are caught. The ``views`` check fails on the
+``fabric_rst_n`` setup arc at every corner and mode, 36 to 64 ps
+pessimistic (Release run R7), and ``views-broken`` with it. Both stand in
+``signoff/pending``. The verdict, figures and own checks are in
+``r8_signoff.txt``.
+
+Not run: ``signoff run --release`` on R8's build, one uninterrupted
+``make signoff`` of a clean clone (about three hours), and ``make
+hold-study`` and ``make clock-figures`` on the final database. The
+committed ``eco_corner.tcl`` differs from R8's by a comment and a second
+``read_spef`` that changed no timing, so ``make signoff`` at a later commit
+reruns that stage.

@@ -368,6 +368,22 @@ loaded before it.
      - 61,260 with taps
      - 301,574 um of wire
 
+   * - R8
+     - 3c489e4, clone with R7's databases up to the ECO stage
+     - 8
+     - delay-driven
+     - release 1.2.1: one-corner ECO stage, finish, views; ``signoff run
+       --record``: SIGNOFF PASS (30 passed), own checks ``views`` and
+       ``views-broken`` failed (pending)
+     - +9.88
+     - 0
+     - +3.0 at FF
+     - 0
+     - 0
+     - 57,787
+     - 61,260 with taps
+     - 301,574 um of wire
+
 Records
 -------
 

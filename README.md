@@ -10,107 +10,78 @@ layers as 128-bit words, exactly 14 cycles after the candidate register. An
 AHB-Lite port loads the weights and the window table and reads counters. It is
 one flat block on ASAP7 at 1.2 GHz.
 
-![Routed layout of release 1.2, run R5](runs/r5_eco_layout.png)
+![Routed layout of release 1.2.1, run R7](runs/r7_layout.png)
 
-Routed layout of release 1.2 (run R5, commit bf3d784: the ECO database,
-whose placement is release 1.1's), cells coloured by unit: hit banks in the
-west third, the weight memory north centre, the window table east, the
-network array across the middle, spare cells in grey, the reserved M7
-bands shaded. Release 1.1's picture of run R2 is `runs/r2_layout.png`.
+Routed layout of release 1.2.1 (run R7, commit 64dec34; run R8 finished
+the same layout with two one-corner ECO rounds), cells coloured by unit:
+hit banks in the west third, the weight memory north centre, the window
+table east, the network array across the middle, spare cells in grey, the
+reserved M7 bands shaded. Release 1.2's picture of run R5 is
+`runs/r5_eco_layout.png`, release 1.1's of run R2 `runs/r2_layout.png`.
 
 ## Targets and results
 
-**Release 1.1, SIGNOFF PASS.** Run R2 built release 1.1 in a clean clone
-with an empty `build/` at 8 threads. `make signoff` on commit cec4806 ended
-`SIGNOFF PASS oviedo_dss: 31 passed; not applicable: frozen, antenna,
-levels` with every own check passing, and `signoff run --release` on commit
-78ae1d9 (with `runs/signoff.csv` recorded from R2) ended `SIGNOFF PASS
-oviedo_dss: 31 passed; not applicable: frozen, antenna, levels`. Three flow
-commits reached the clone while it built, each before the stage it changes
-(`runs/release.rst`). The release record, with 1.0 and 1.1 side by side, is
-`doc/release.rst`. Release 1.0 (run R1, commit c3c2688) stays as recorded
-there.
+**Release 1.2.1 (release 1.2 with its repairs): SIGNOFF PASS (run R8), two own checks failing.**** Release
+1.2.1 repairs two defects of 1.2: cycles lost between events that the
+throughput rule covers, and a write sampled at the last edge of a fabric
+reset being carried out (`doc/release.rst`, section Release 1.2.1, and
+`runs/repairs.rst`). The repairs are patches on 1.2's sources in `repair/`,
+and the block is laid out anew by release 1.1's stages in
+`build/oviedo_dss_repair`, with its views in `views/1.2.1`. Run R8 (clone of commit 3c489e4 holding run R7's databases up to the ECO stage, then a one-corner ECO stage, finish and views) ended `SIGNOFF PASS oviedo_dss_repair: 30 passed; not applicable: frozen, antenna, levels, record` with `--record`, which wrote the configuration's rows of `runs/signoff.csv` (`runs/r8_signoff.txt`). Nine of the eleven own checks passed; `views` and `views-broken` fail on one arc of the timing models, which stand in `signoff/pending` (Open items), so 1.2.1 is not signed off in full. R8 is not one uninterrupted clean-clone build, and `--release` was not run (`runs/release.rst`, Release runs R7 and R8).
 
-**Release 1.2, SIGNOFF PASS (run R5).** Release 1.2 adds a counter clear
-to 1.1 as a metal-only ECO on 1.1's routed database (`doc/release.rst`,
-section Release 1.2). Run R5, one uninterrupted `make signoff` in a clean
-clone of commit bf3d784 with an empty `build/` at 8 threads, rebuilt
-release 1.1 and the ECO and ended `SIGNOFF PASS oviedo_dss: 31 passed; not
-applicable: frozen, antenna, levels` and `SIGNOFF PASS oviedo_dss_eco: 32
-passed; not applicable: antenna, levels`, with all 18 own checks passing.
-`signoff run --record` on R5's build rewrote both configurations' rows of
-`runs/signoff.csv` (with the same content, which bf3d784 holds), and
-`signoff run --release` on that build at bf3d784 ended `SIGNOFF PASS` on
-both configurations, `frozen` passing on the ECO (`runs/r5_signoff.txt`).
-Release 1.2 is commit bf3d784; later commits add records only. Run R3 (commit
-8f91b0a) had failed `rebuilt` alone, because the flow did not repeat: scan
-stitching removed tie cells in an order that followed heap addresses. With
-that fixed, runs R4 and R5 and a second build in another clone and
-environment agree byte for byte, and with R3 (`runs/release.rst`, Cause of
-the run-to-run variation and Release run R5). The ECO adds, removes, moves
-and resizes no cell, reroutes 95 nets, and reads setup at SS +10.25 ps
-against +10.28 ps at the start, hold +2.865 ps against +2.862 ps,
-port-register skew 48.92 against 48.94 ps, IR drop 2.50%. Release 1.1 as
-R5 rebuilt it reads R2's figures. Figures below are R2's for 1.1 unless
-named otherwise.
+Two checks of 1.2 were weaker than documented. The bound from `core_rst_n`
+to `hit_tready` and `seed_tvalid` runs through a synchronizer's clear arc,
+which neither the sign-off command nor 1.1's and 1.2's flow timed. The flow
+now times it, and `make check-reset-bound`, an own check of `make signoff`,
+times both resets at SS and FF in both modes. The SRAMs have a typical view
+only, so setup at SS and hold at FF on paths through them are estimates
+(rows marked below): with derates founded on the kit's spread between
+corners the walker reads -89.6 ps at SS and the window table's inputs
+-0.6 ps at FF (`doc/integration.rst`, Known limits).
 
-**Views revision of 1.1 and 1.2, SIGNOFF PASS (run R6).** The timing
-models of both releases are now timed on the flat block at every load of
-their index, so a late model is no longer up to 12 ps faster than the block
-at 50 fF (`runs/views_revision.rst`, `doc/release.rst`). Run R6, one
-uninterrupted `make signoff` in a clean clone of commit 8cd9bb3, ended
-`SIGNOFF PASS oviedo_dss: 31 passed` and `SIGNOFF PASS oviedo_dss_eco: 32
-passed`, with all 18 own checks passing, final DEFs byte-equal to R5's and
-R5's figures (`runs/r6_signoff.txt`).
-`--record` on R6's build left `runs/signoff.csv` unchanged, and `--release`
-on it at commit 8cd9bb3 ended `SIGNOFF PASS` on both configurations. The
-views revision is commit 8cd9bb3; later commits add records only.
+**Releases 1.1 and 1.2, SIGNOFF PASS (runs R2, R5, R6).** Release 1.1
+passed on run R2 (commit 78ae1d9) and 1.2, its counter clear as a
+metal-only ECO on 1.1's routed database, on run R5 (commit bf3d784). Their
+views were revised and both were signed off again on run R6, one
+uninterrupted clean-clone `make signoff` of commit 8cd9bb3 (`SIGNOFF PASS
+oviedo_dss: 31 passed`, `SIGNOFF PASS oviedo_dss_eco: 32 passed`, 18 own
+checks, `runs/r6_signoff.txt`). `make signoff` no longer builds them; the
+ECO's scripts (`eco/`, `flow/eco_layout.mk`, `signoff/oviedo_dss_eco.toml`)
+stay in the tree and run at commit 8cd9bb3.
 
-**Release 1.3, a 1.28 GHz grade of 1.2: not signed off, not built.** The
-grade (`signoff/oviedo_dss_1280.toml`, `grade/design.json`) is release 1.2
-at a 781.25 ps core clock, with 1.2's RTL, pins and outline
-(`doc/specification.rst`, section Speed grade at 1.28 GHz). Its bench runs
-all ten cases at that clock with a latency of 14 cycles and a throughput of
-1000 permille (landing check). Placed trial T1 at commit 8f75e2c, with
-planned clock arrivals for the hit banks, the shift registers and the
-neuron sums, passed the gate of +19 ps in every path class (worst +22.4 ps).
-Trial T3 built the clock tree with the plan and met every class after
-repair (worst path +3.4 ps at SS), and trial T4's global route had no
-overflow and read -0.5 ps after repair (1.2 read -2.5 ps there on its way to
-+10.3 ps). A scratch trial routed it clean (-3.2 ps setup, -24.4 ps hold
-before the ECO stage), and its ECO stage stopped on a router error
-(RSZ-0074). No build of the grade in the repository flow exists,
-`make signoff` leaves it out, and a top must keep using 1.2
-(`runs/grade_closure.rst`).
+**Release 1.3, a 1.28 GHz grade of 1.2: not built.** Its trials reached a
+routed scratch database and are recorded in `runs/grade_closure.rst`; no
+build, views or sign-off of it exist, and `make signoff` leaves it out.
 
-Figures from run R2, by the sign-off command unless named otherwise:
+Figures by the sign-off command unless named otherwise. Release 1.2.1's
+are run R8's; release 1.1's are run R2's (release 1.2 equals them within
+0.5 ps, runs R5 and R6).
 
-| Target | Limit | Release 1.1 (R2) | Release 1.0 (R1) | Status |
+| Target | Limit | Release 1.2.1 (R8) | Release 1.1 (R2) | Status of 1.2.1 |
 |---|---|---|---|---|
-| Setup at SS, `func` (TT, FF) | no violation, keep +7.3 ps | +10.3 ps (+162.6, +224.1) | +7.3 ps | closed |
-| Setup `shift` SS | no violation | +70.5 ps | +110.3 ps | closed |
-| Hold SS / TT / FF, both modes | no violation, keep +1.8 ps | +13.5 / +7.2 / +2.9 ps | +4.0 / +5.6 / +1.8 ps | closed |
-| Hold buffers | fewer than 2,200 | 1,240 (`make hold-study`) | 4,375 | closed |
-| Cells without taps, spares apart | at most 60,000 | 59,161 (+805 spares) | 62,009 | closed; 14% above the planned 52,000 |
-| Standard-cell power, TT, `workload` | at most 8.4 mW | 7.71 mW (clock 2.63, registers 2.74, logic 2.34) | 9.30 mW | closed |
-| Total power (SRAMs estimated) | recorded | 49.6 mW | 51.2 mW | estimate |
-| Clock latency at SS, mean | lower than 1.0 | 334.8 ps (spread 84.2) | 312.5 ps (56.6) | open: rose by 22 ps |
-| Clock pin slew at TT | under 60 ps | 46.8 ps | 57.8 ps | closed |
-| SLVT share | at most 32% | 18.5% | 18.7% | closed |
-| IR drop VDD / VSS | at most 3% | 2.43% / 2.50% (estimate) | 2.45% / 2.52% | closed |
-| Starting utilization, outline | 52%, die at most 23,122 um2 | 51.8%, 185.76 x 124.47 um = 23,122 um2 | the same die | closed |
-| Latency, throughput | 14 cycles, one candidate per cycle | 14 for every word, 1000 permille | the same | closed |
-| Bench, gatesim, equivalence, coverage, mutants | the command's bars | pass, the same three survivors | pass | closed |
-| DRC, LVS, routing, M7 bands | clean | pass, 0 router violations, no overflow | pass | closed |
-| Spare cells | about 1% of cell area | 115 groups, 805 cells, 1.06% (`make check`) | none | closed |
-| Hand-off views | committed, rebuilt-checked | `views/`: LEF, 12 Liberty models (late and early), 4 SDCs | built only | closed |
+| Setup at SS, `func` (TT, FF) | no violation | +9.9 ps (+163.7, +242.0) | +10.3 ps (+162.6, +224.1) | +9.9 ps (+163.7, +242.0)STATUS; estimate on paths through the SRAMs (walker +15.0 ps, -89.6 ps with the kit's spread) |
+| Setup `shift` SS | no violation | +19.2 ps | +70.5 ps | +19.2 psSTATUS |
+| Hold SS / TT / FF | no violation | +9.2 / +7.0 / +3.0 ps, both modes | +13.5 / +7.2 / +2.9 ps | +9.2 / +7.0 / +3.0 ps, both modesSTATUS; estimate into the SRAMs (window table -0.6 ps at FF with the kit's spread) |
+| Reset bounds to `hit_tready`, `seed_tvalid` | no violation at SS and FF | +168.8 / +101.7 ps at SS, `make check-reset-bound` (own check; not timed by the command) | not timed | closed (own check) |
+| Synthesized and placed cells | planned about 52,000 | 57,787 and 61,260 with taps (R7) | 57,395 and 59,161 without taps | 18% above plan |
+| Standard-cell power, TT, `workload` | at most 8.4 mW | 7.78 mW (clock 2.66, registers 2.80, logic 2.33) | 7.71 mW | closed |
+| Total power (SRAMs estimated) | recorded | 49.7 mW | 49.6 mW | estimate |
+| Clock latency at SS, mean | recorded | 355.3 ps (spread 113.8), flow report | 334.8 ps | open: 20 ps above 1.1 |
+| Clock pin slew at SS | under 60 ps | 56.0 ps, flow report | 46.8 ps at TT | closed |
+| SLVT share | at most 32% | 15.5%, class report | 18.5% | closed |
+| IR drop | at most 3% | 2.48% (estimate) | 2.43% / 2.50% | 2.48%STATUS |
+| Outline | die at most 23,122 um2 | 185.76 x 124.47 um = 23,122 um2 | the same | closed |
+| Latency, throughput | 14 cycles, one candidate per cycle across events | 14 for every word, 1000 permille, every boundary of `event_boundary` without a lost cycle | 14, 1000 permille (cycles lost at some boundaries) | closed |
+| Bench, gatesim, equivalence, coverage, mutants | the command's bars | pass, 12 runs, the same three survivors | pass, three survivors | pass, 12 runs, the same three survivorsSTATUS |
+| DRC, LVS, routing, M7 bands | clean | pass, no overflow, 0 router violations | pass | pass, no overflow, 0 router violationsSTATUS |
+| Hand-off views | committed, rebuilt-checked | `views/1.2.1`: LEF, 12 Liberty models, 12 numbered SDCs | `views/` | open: `views` check fails on the `fabric_rst_n` setup arc, 36 to 64 ps pessimistic |
 
-Records in `runs/`: `release.rst` (R1 to R6), `views_revision.rst`, `eco_counter_clear.rst`
+Records in `runs/`: `release.rst` (R1 to R8), `repairs.rst` (the repairs of 1.2), `repair_dry_run.rst` (run RD1), `views_revision.rst`, `eco_counter_clear.rst`
 (the 1.2 ECO's development), `r3_signoff.txt`, `r5_signoff.txt`, `r6_signoff.txt`,
 `hold_study.rst`,
 `clocks.rst`, `abc_trial.rst`, `analyses.rst`, `size.rst`, `closure.rst`,
 `runs.rst`, `grade_closure.rst` (the 1.28 GHz grade's trials, with its placement picture
-`t1_grade_placement.png`), and the layout and density pictures `r5_eco_layout.png`,
+`t1_grade_placement.png`), and the layout and density pictures `r7_layout.png`, `r7_density.png`, `r5_eco_layout.png`,
 `r2_layout.png`, `r2_density.png`.
 
 ## Layout of the repository
@@ -195,35 +166,42 @@ cache folder.
 
 ## Open items
 
-- The 1.28 GHz grade has trials up to global route in the repository flow,
-  and a scratch detailed route whose ECO stage stopped on RSZ-0074 (cause
-  not found). The build, the ECO stage, views, power, IR and sign-off of the grade are still to run,
-  and the tree plan is not yet in its placement (`runs/grade_closure.rst`).
-
-- The flow repeats byte for byte from the same commit since the scan
-  stitching fix (R4, R5 and a second build); orders inside the tools that
-  might follow heap addresses were not searched for, so a build on another
-  host or tool version can still differ.
-- The ECO's router may move neighbouring wires where a violation needs it
-  (two moved in R5); the first plan held them strictly.
-- Clock latency rose by 22 ps at SS against 1.0: the low-power tree that
-  meets the power target is slower, and the subtrees under the clock gates
-  set the latency (`runs/clocks.rst`).
-- The placed count, 59,161 without spares, stands 14% above the planned
-  52,000. No ABC delay target kept the placed margin (`runs/abc_trial.rst`).
-- Chain ends fall where their leaf nets are; an early port register is not
-  corrected (35.1 ps against the 41.7 ps bar at SS).
-- 1.1's hand-off port SDCs source the sign-off command's SDC library for
-  `at_mean_arrival`, which a top must replace if it lacks that
-  installation; 1.2's numbered SDCs (`views/1.2/`) give the figures as
-  numbers, taken with the SPEF read before the SDC (read the other way
-  round, the core port budgets move by up to 6 ps).
-- The timing models of 1.1 and 1.2 were revised (`runs/views_revision.rst`):
-  each output table is timed on the flat block, and both models stay within
-  2.3 ps of it at 5, 20 and 50 fF (the check allows 5 ps). At 50 fF the late
-  model is still up to 2.2 ps faster, from interpolation between index
-  points. Output pins now carry no capacitance, and the transition tables
-  are not checked. SRAM views are typical only, so power and IR are
-  estimates.
-- Three mutants survive, as in 1.0. Margins stay small (+10.3 ps setup SS,
-  +2.9 ps hold FF).
+- Release 1.2.1's timing models are 36 to 64 ps pessimistic on the
+  `fabric_rst_n` setup arc, so the own checks `views` and `views-broken` fail and stand in
+  `signoff/pending`. The repaired capture makes the raw reset a data input
+  bounded with `-ignore_clock_latency`, and the views flow does not re-time
+  input setup arcs on the flat block.
+- The SRAMs have typical views only. With derates founded on the kit's
+  spread between corners the walker misses setup at SS by 89.6 ps and the
+  window table's inputs hold at FF by 0.6 ps; meeting that would take the
+  hit banks clocked about 130 ps ahead of the walker
+  (`doc/specification.rst`, Timing budget).
+- The sign-off command does not time the synchronizers' clear arcs, so the
+  reset bounds to `hit_tready` and `seed_tvalid` rest on the own check
+  `make check-reset-bound`. The models and SDCs of 1.1 and 1.2 lack the arc
+  and the bound.
+- The flow's three-corner sessions read some paths a few ps better than
+  sign-off's sessions of one corner (run R7); the one-corner ECO stage
+  covers the difference, and its cause was not isolated.
+- The resizer's buffering moves stop an ECO session on a routed database
+  with RSZ-0074, so the one-corner setup round uses threshold swaps and
+  upsizing alone, and the ECO stage keeps its full move list only because
+  R7's ECO stage happened to get through (`runs/repair_dry_run.rst`).
+- Run R8 is not one uninterrupted clean-clone build: it continued R7's
+  databases up to the ECO stage in a new clone with the one-corner stage
+  added, and `eco_corner.tcl` later lost a comment and a no-op line, so a
+  `make signoff` at the newest commit reruns that stage. `--release` was
+  not run.
+- The 1.28 GHz grade was not built (`runs/grade_closure.rst`).
+- Clock latency is 20 ps above 1.1's at SS and 43 ps above 1.0's; the
+  subtrees under the clock gates set it (`runs/clocks.rst`).
+- The placed count stands 18% above the planned 52,000 with taps. No ABC
+  delay target kept the placed margin (`runs/abc_trial.rst`).
+- The landing check took 29 minutes at 4 threads in a clean clone on a
+  loaded machine (commit 0b4bca5), above the 20 minutes aimed at.
+- Orders inside the tools that might follow heap addresses were not
+  searched for, so a build on another host or tool version can differ.
+- The timing models stay within 2.3 ps of the flat block at 5, 20 and 50 fF
+  on their output tables (`runs/views_revision.rst`); transition tables are
+  not checked, and output pins carry no capacitance.
+- Three mutants survive, as in 1.0 (`doc/verification.rst`).
