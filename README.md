@@ -119,11 +119,9 @@ and the repaired release through placement: its four-state reset check,
 synthesis, floorplan and placement, the floorplan and scan check and the scan
 shift simulation on the placed design (each also on a damaged copy, which
 must fail), and `signoff --early` on the placed database. In a clean clone of
-commit bf3d784 with an empty `HOME`, `make ci THREADS=4` passed in 15 minutes
-(run by hand, without the package installation of `.ci/run`), when it placed
-release 1.1; the repaired release places the same block with one more
-counter clear, and the landing check has not been timed since. Single
-stages:
+commit 0b4bca5 with an empty `HOME`, `make ci THREADS=4` passed in 29
+minutes beside two layout runs (run by hand, without the package
+installation of `.ci/run`). Single stages:
 
     make synth          # ORFS synthesis
     make floorplan      # floorplan, scan flip-flops, power grid
@@ -149,8 +147,8 @@ stages:
 The release runs follow `make signoff` on the same build, once
 `runs/signoff.csv` holds that build's rows (`--record`):
 
-    signoff run signoff/oviedo_dss.toml --release -j 7 --out build/signoff/release
-    signoff run signoff/oviedo_dss_eco.toml --release -j 7 --out build/signoff/release_eco
+    signoff run signoff/oviedo_dss_repair.toml --record -j 7 --out build/signoff/record
+    signoff run signoff/oviedo_dss_repair.toml --release -j 7 --out build/signoff/release
 
 A configuration other than release 1.1 runs the same rules in a make of its
 own, with `BUILD` (build folder), `DESIGN_FILE` (design description, from
