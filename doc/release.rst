@@ -83,10 +83,15 @@ R8). It finished the layout of run R7, whose sign-off had failed on setup at
 SS (-2.0 ps on four ``hit_tdata`` inputs): sign-off times one corner a
 session and read that path and a hold path at FF below zero, where the
 flow's three-corner sessions read them positive, so a one-corner ECO stage
-was added after the ECO stage. Nine of the eleven own checks pass. The
-``views`` check and its damaged copy fail on the ``fabric_rst_n`` setup arc
-of every model, which is 36 to 64 ps pessimistic against the flat block,
-so 1.2.1 is not signed off in full, and ``--release`` was not run.
+was added after the ECO stage. Nine of the eleven own checks passed in R8.
+The ``views`` check and its damaged copy failed on the ``fabric_rst_n``
+setup arc of every model. The fault was in the check, which took the first
+path that OpenSTA listed rather than the worst: ``fabric_rst_n`` reaches
+both its synchronizer's recovery checks and the AHB capture's data input,
+two path groups, and the model's arc is the worst of both. With the check
+corrected both pass on R8's final database and the committed models (run
+record, Views check corrected on R8's models). ``--release`` was not run on
+R8.
 
 .. list-table:: Sign-off figures, release 1.2.1 (R8) against 1.1 (R2)
    :header-rows: 1

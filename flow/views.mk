@@ -157,22 +157,26 @@ $(CHECK_VIEW_PAIRS): check-view-%: $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%
 
 # Each check must fail on a damaged copy: the abstract with an M7
 # obstruction inside the first band, the functional SS late model with the
-# setup of one input 20 ps later and the clock-to-output of one output 20 ps
-# earlier only above the middle check load, and its early model with the hold
-# of one input and the clock-to-output of one output 20 ps later, and that of
-# a second output 20 ps later only above the middle check load. The damaged
-# arcs must be the only mismatches, those above the middle load at the
-# highest load alone.
+# setup of fabric_rst_n 20 ps earlier, the setup of another input 20 ps later
+# and the clock-to-output of one output 20 ps earlier only above the middle
+# check load, and its early model with the hold of one input and the
+# clock-to-output of one output 20 ps later, and that of a second output 20 ps
+# later only above the middle check load. The damaged arcs must be the only
+# mismatches, each reported on the side that its move makes, those above the
+# middle load at the highest load alone. fabric_rst_n's paths end in two path
+# groups (its synchronizer's recovery checks and the AHB capture's data
+# input), so its entry fails only a check that takes the worst of both.
 # Numbered constraints must fail with one output delay 20 ps larger, and with
 # the port SDC on another configuration's core period.
 BROKEN_VIEWS := $(VIEWS)/broken
 BROKEN_MODEL := func_SS
 BROKEN_CORE_PERIOD ?= 781.25
+BROKEN_SETUP_AHEAD ?= fabric_rst_n
 BROKEN_LATE := $(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL).lib
 BROKEN_EARLY := $(BROKEN_VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib
 
 # Liberty check on a damaged pair: late model, early model, list of damaged
-# arcs, work folder
+# arcs (each entry followed by its side), work folder
 define check_broken_liberty
 	if CHECK_MODE=$(word 1,$(subst _, ,$(BROKEN_MODEL))) CHECK_CORNER=$(word 2,$(subst _, ,$(BROKEN_MODEL))) \
 	  CHECK_LOADS="$(CHECK_LOADS)" CHECK_MODEL_SDC=$(MODEL_SDC_$(word 1,$(subst _, ,$(BROKEN_MODEL)))) CHECK_LIBERTY=$(1) CHECK_EARLY_LIBERTY=$(2) CHECK_DIR=$(4) $(VIEW_ENV) \
@@ -181,8 +185,9 @@ define check_broken_liberty
 	fi
 	grep -E "^(FAIL|LIBERTY CHECK)" $(4).log
 	test "$$(grep -c "^FAIL " $(4).log)" -eq "$$(wc -l < $(3))"
-	while read -r arc; do \
-	  grep -Fq " $$arc " $(4).log || { echo "The check missed $$arc" >&2; exit 1; }; \
+	while read -r line; do \
+	  arc="$${line% *}"; side="$${line##* }"; \
+	  grep -F " $$arc " $(4).log | grep -q " $$side$$" || { echo "The check missed $$arc ($$side)" >&2; exit 1; }; \
 	done < $(3)
 endef
 
@@ -205,7 +210,7 @@ check-views-broken: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL).li
 	fi
 	grep FAIL $(BROKEN_VIEWS)/check_abstract.log
 	python3 tests/break_liberty.py $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL).lib $(BROKEN_LATE) "$(CHECK_LOADS)" \
-	  setup clock_to_output_ahead_high_load > $(BROKEN_VIEWS)/late_arcs.txt
+	  setup_ahead:$(BROKEN_SETUP_AHEAD) setup clock_to_output_ahead_high_load > $(BROKEN_VIEWS)/late_arcs.txt
 	$(call check_broken_liberty,$(BROKEN_LATE),$(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib,$(BROKEN_VIEWS)/late_arcs.txt,$(BROKEN_VIEWS)/check_late)
 	python3 tests/break_liberty.py $(VIEWS)/$(DESIGN)_$(BROKEN_MODEL)_early.lib $(BROKEN_EARLY) "$(CHECK_LOADS)" \
 	  hold clock_to_output clock_to_output_high_load > $(BROKEN_VIEWS)/early_arcs.txt

@@ -375,3 +375,42 @@ hold-study`` and ``make clock-figures`` on the final database. The
 committed ``eco_corner.tcl`` differs from R8's by a comment and a second
 ``read_spef`` that changed no timing, so ``make signoff`` at a later commit
 reruns that stage.
+
+Views check corrected on R8's models
+====================================
+
+The ``views`` failure of R7 and R8 was in the check, not in the models.
+``tests/check_liberty.tcl`` took the first path that ``find_timing_paths``
+returned for each port, edge and delay, and that command lists its paths
+path group by path group. ``fabric_rst_n`` is the one input whose rising
+paths end in two groups: the recovery checks of ``u_fabric_reset``'s two
+registers (group ``asynchronous``, listed first, slack 3396.10 ps at SS
+with the model's SDC and zero input delay) and the data input of
+``u_ahb_bridge.capture_valid`` through one OA211 (group ``fabric_clk``,
+slack 3331.67 ps). The flat side of the check read the first, 3396.10 ps.
+The model's setup arc, 1.33 ps, gives 3331.67 ps, which is the worst of
+both and the right figure for a top. The 36 to 64 ps that R7 and R8 listed
+as pessimism was the recovery path's better slack against the data path's.
+
+The check now asks for ``-sort_by_slack``, on both sides. Run on R8's
+final database and committed models (a scratch clone of 9108d91 with the
+change, R8's ``final`` and ``views`` folders copied in, ``make
+repair-check-views VIEW_INPUTS=`` and ``make repair-check-views-broken
+VIEW_INPUTS=``):
+
+* ``views``: all six models pass, largest difference 2.49 to 2.56 ps
+  (tolerance 5 ps), and the six numbered SDC pairs and the abstract pass.
+* ``views-broken``: the damaged late model now also moves ``fabric_rst_n``'s
+  setup arc 20 ps earlier, and the check must report every planted entry on
+  the side that its move makes. It does: ``fabric_clk input fabric_rst_n
+  rise max 5fF flat 3331.67 ps, model 3351.67 ps, late model 20.00 ps
+  optimistic``.
+* The check before the change, on the same damaged model, reads
+  ``flat 3396.10 ps, model 3351.67 ps, late model 44.43 ps pessimistic``,
+  so the damaged-model check stops with ``The check missed input
+  fabric_rst_n rise max 5fF (optimistic)``. The new entry thus fails the old
+  check and passes the new one.
+
+``flow/scripts/views.tcl`` times output ports alone, where every path of
+one call ends in the group of the clock that the output delay names, so the
+models are unchanged and ``views/1.2.1`` stands as committed.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a timing model with one or more arcs 20 ps later or earlier, and prints the check entries that must fail."""
+"""Writes a copy of a timing model with one or more arcs 20 ps later or earlier, and prints the check entries that must fail, each with the side (optimistic or pessimistic) that the check must report."""
 
 import re
 import sys
@@ -7,18 +7,26 @@ import sys
 SHIFT = 20.0
 
 # Arc kinds: the timing group to look for, the table in it, the check entry,
-# whether the check times the arc at every load, and the direction of the move
+# whether the check times the arc at every load, the direction of the move and
+# the side that the check must report. A later setup or hold, or an earlier
+# clock-to-output on a max path, makes the model pessimistic; the opposite
+# moves make it optimistic.
+# setup_ahead:PIN moves the setup arc of the named input 20 ps earlier. Given
+# an input whose paths end in two path groups, it fails only a check that
+# holds the model to the worst slack of both.
 ARCS = {
-    "setup": ("setup_rising", "rise_constraint", "input {} rise max", False, 1),
-    "hold": ("hold_rising", "rise_constraint", "input {} rise min", False, 1),
-    "clock_to_output": ("rising_edge", "cell_rise", "output {} rise min", True, 1),
-    "clock_to_output_high_load": ("rising_edge", "cell_rise", "output {} rise min", True, 1),
-    "clock_to_output_ahead_high_load": ("rising_edge", "cell_rise", "output {} rise max", True, -1),
+    "setup": ("setup_rising", "rise_constraint", "input {} rise max", False, 1, "pessimistic"),
+    "setup_ahead": ("setup_rising", "rise_constraint", "input {} rise max", False, -1, "optimistic"),
+    "hold": ("hold_rising", "rise_constraint", "input {} rise min", False, 1, "pessimistic"),
+    "clock_to_output": ("rising_edge", "cell_rise", "output {} rise min", True, 1, "optimistic"),
+    "clock_to_output_high_load": ("rising_edge", "cell_rise", "output {} rise min", True, 1, "optimistic"),
+    "clock_to_output_ahead_high_load": ("rising_edge", "cell_rise", "output {} rise max", True, -1, "optimistic"),
 }
 
-if len(sys.argv) < 5 or any(kind not in ARCS for kind in sys.argv[4:]):
-    sys.exit("usage: break_liberty.py SOURCE TARGET LOADS {" + ",".join(ARCS) + "}...")
-source, target, kinds = sys.argv[1], sys.argv[2], sys.argv[4:]
+requests = [argument.partition(":") for argument in sys.argv[4:]]
+if len(sys.argv) < 5 or any(kind not in ARCS or bool(named) != (kind == "setup_ahead") for kind, _, named in requests):
+    sys.exit("usage: break_liberty.py SOURCE TARGET LOADS {" + ",".join(ARCS) + "}... (setup_ahead:PIN)")
+source, target = sys.argv[1], sys.argv[2]
 loads = sorted(float(load) for load in sys.argv[3].split())
 text = open(source).read()
 
@@ -27,17 +35,19 @@ def label(load):
     return f"{load:g}fF"
 
 
-# Each kind moves the first arc of a pin that no earlier kind has moved. The
-# whole table row moves, except for the high load kinds, which move only the
-# points that the highest check load alone reaches.
+# Each kind moves the first arc of a pin that no earlier kind has moved, or
+# of the pin that it names. The whole table row moves, except for the high
+# load kinds, which move only the points that the highest check load alone
+# reaches.
 damaged = set()
-for kind in kinds:
-    timing_type, table, entry, every_load, direction = ARCS[kind]
+for kind, _, named in requests:
+    timing_type, table, entry, every_load, direction, side = ARCS[kind]
     pattern = (r'pin\("([^"]+)"\) \{\s*direction : \w+;\s*capacitance : ([0-9.]+);(?:(?!pin\().)*?timing_type : '
                + timing_type + r';\s*' + table + r'\(\w+\) \{\s*(?:index_1\("([^"]+)"\);\s*)?values\("([^"]+)"\)')
-    arc = next((match for match in re.finditer(pattern, text, re.S) if match.group(1) not in damaged), None)
+    arc = next((match for match in re.finditer(pattern, text, re.S)
+                if match.group(1) not in damaged and (not named or match.group(1) == named)), None)
     if not arc:
-        sys.exit(f"no {timing_type} arc in {source}")
+        sys.exit(f"no {timing_type} arc {'of ' + named + ' ' if named else ''}in {source}")
     pin = arc.group(1)
     values = [float(value) for value in arc.group(4).split(",")]
     moved = range(len(values))
@@ -64,6 +74,6 @@ for kind in kinds:
     text = text[:start] + ",".join(f"{value:.5f}" for value in values) + text[end:]
     damaged.add(pin)
     for load in entry_loads:
-        print(entry.format(pin) + " " + label(load))
+        print(entry.format(pin) + " " + label(load) + " " + side)
 
 open(target, "w").write(text)

@@ -23,12 +23,17 @@ set tolerance 5.0
 # the clock that its delay names. Register to output, input to output and
 # input to register paths are timed apart, each entry holding the worst slack
 # of one data edge, or none.
+# find_timing_paths lists its paths path group by path group, so the worst
+# slack of a port whose paths end in more than one group (fabric_rst_n reaches
+# the recovery checks of its synchronizer, in the asynchronous group, and the
+# AHB capture's data input, in the clock's group) is first only when sorted
+# by slack. The model has a single arc for each edge, the worst of all groups.
 proc measure_paths {channel clock kind side ports ends load} {
   foreach port $ports {
     set name [get_full_name $port]
     foreach edge {rise fall} {
       foreach delay {max min} {
-        set found [find_timing_paths -${edge}_$side $port {*}$ends -path_delay $delay]
+        set found [find_timing_paths -${edge}_$side $port {*}$ends -path_delay $delay -sort_by_slack]
         set slack none
         if {[llength $found]} {
           set slack [format %.2f [get_property [lindex $found 0] slack]]

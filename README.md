@@ -21,13 +21,13 @@ reserved M7 bands shaded. Release 1.2's picture of run R5 is
 
 ## Targets and results
 
-**Release 1.2.1 (release 1.2 with its repairs): SIGNOFF PASS (run R8), two own checks failing.**** Release
+**Release 1.2.1 (release 1.2 with its repairs): SIGNOFF PASS (run R8); the release run of a clean clone has not been run.** Release
 1.2.1 repairs two defects of 1.2: cycles lost between events that the
 throughput rule covers, and a write sampled at the last edge of a fabric
 reset being carried out (`doc/release.rst`, section Release 1.2.1, and
 `runs/repairs.rst`). The repairs are patches on 1.2's sources in `repair/`,
 and the block is laid out anew by release 1.1's stages in
-`build/oviedo_dss_repair`, with its views in `views/1.2.1`. Run R8 (clone of commit 3c489e4 holding run R7's databases up to the ECO stage, then a one-corner ECO stage, finish and views) ended `SIGNOFF PASS oviedo_dss_repair: 30 passed; not applicable: frozen, antenna, levels, record` with `--record`, which wrote the configuration's rows of `runs/signoff.csv` (`runs/r8_signoff.txt`). Nine of the eleven own checks passed; `views` and `views-broken` fail on one arc of the timing models, which stand in `signoff/pending` (Open items), so 1.2.1 is not signed off in full. R8 is not one uninterrupted clean-clone build, and `--release` was not run (`runs/release.rst`, Release runs R7 and R8).
+`build/oviedo_dss_repair`, with its views in `views/1.2.1`. Run R8 (clone of commit 3c489e4 holding run R7's databases up to the ECO stage, then a one-corner ECO stage, finish and views) ended `SIGNOFF PASS oviedo_dss_repair: 30 passed; not applicable: frozen, antenna, levels, record` with `--record`, which wrote the configuration's rows of `runs/signoff.csv` (`runs/r8_signoff.txt`). Nine of the eleven own checks passed there. `views` and `views-broken` failed on the `fabric_rst_n` setup arc, and the fault was in the check: it took the first of the paths that OpenSTA lists group by group, not the worst. With the check corrected, both pass on R8's final database and committed models (`runs/release.rst`, section Views check corrected on R8's models). R8 is not one uninterrupted clean-clone build, and `--release` was not run on it (`runs/release.rst`, Release runs R7 and R8).
 
 Two checks of 1.2 were weaker than documented. The bound from `core_rst_n`
 to `hit_tready` and `seed_tvalid` runs through a synchronizer's clear arc,
@@ -59,9 +59,9 @@ are run R8's; release 1.1's are run R2's (release 1.2 equals them within
 
 | Target | Limit | Release 1.2.1 (R8) | Release 1.1 (R2) | Status of 1.2.1 |
 |---|---|---|---|---|
-| Setup at SS, `func` (TT, FF) | no violation | +9.9 ps (+163.7, +242.0) | +10.3 ps (+162.6, +224.1) | +9.9 ps (+163.7, +242.0)STATUS; estimate on paths through the SRAMs (walker +15.0 ps, -89.6 ps with the kit's spread) |
-| Setup `shift` SS | no violation | +19.2 ps | +70.5 ps | +19.2 psSTATUS |
-| Hold SS / TT / FF | no violation | +9.2 / +7.0 / +3.0 ps, both modes | +13.5 / +7.2 / +2.9 ps | +9.2 / +7.0 / +3.0 ps, both modesSTATUS; estimate into the SRAMs (window table -0.6 ps at FF with the kit's spread) |
+| Setup at SS, `func` (TT, FF) | no violation | +9.9 ps (+163.7, +242.0) | +10.3 ps (+162.6, +224.1) | closed; estimate on paths through the SRAMs (walker +15.0 ps, -89.6 ps with the kit's spread) |
+| Setup `shift` SS | no violation | +19.2 ps | +70.5 ps | closed |
+| Hold SS / TT / FF | no violation | +9.2 / +7.0 / +3.0 ps, both modes | +13.5 / +7.2 / +2.9 ps | closed; estimate into the SRAMs (window table -0.6 ps at FF with the kit's spread) |
 | Reset bounds to `hit_tready`, `seed_tvalid` | no violation at SS and FF | +168.8 / +101.7 ps at SS, `make check-reset-bound` (own check; not timed by the command) | not timed | closed (own check) |
 | Synthesized and placed cells | planned about 52,000 | 57,787 and 61,260 with taps (R7) | 57,395 and 59,161 without taps | 18% above plan |
 | Standard-cell power, TT, `workload` | at most 8.4 mW | 7.78 mW (clock 2.66, registers 2.80, logic 2.33) | 7.71 mW | closed |
@@ -69,12 +69,12 @@ are run R8's; release 1.1's are run R2's (release 1.2 equals them within
 | Clock latency at SS, mean | recorded | 355.3 ps (spread 113.8), flow report | 334.8 ps | open: 20 ps above 1.1 |
 | Clock pin slew at SS | under 60 ps | 56.0 ps, flow report | 46.8 ps at TT | closed |
 | SLVT share | at most 32% | 15.5%, class report | 18.5% | closed |
-| IR drop | at most 3% | 2.48% (estimate) | 2.43% / 2.50% | 2.48%STATUS |
+| IR drop | at most 3% | 2.48% (estimate) | 2.43% / 2.50% | closed |
 | Outline | die at most 23,122 um2 | 185.76 x 124.47 um = 23,122 um2 | the same | closed |
 | Latency, throughput | 14 cycles, one candidate per cycle across events | 14 for every word, 1000 permille, every boundary of `event_boundary` without a lost cycle | 14, 1000 permille (cycles lost at some boundaries) | closed |
-| Bench, gatesim, equivalence, coverage, mutants | the command's bars | pass, 12 runs, the same three survivors | pass, three survivors | pass, 12 runs, the same three survivorsSTATUS |
-| DRC, LVS, routing, M7 bands | clean | pass, no overflow, 0 router violations | pass | pass, no overflow, 0 router violationsSTATUS |
-| Hand-off views | committed, rebuilt-checked | `views/1.2.1`: LEF, 12 Liberty models, 12 numbered SDCs | `views/` | open: `views` check fails on the `fabric_rst_n` setup arc, 36 to 64 ps pessimistic |
+| Bench, gatesim, equivalence, coverage, mutants | the command's bars | pass, 12 runs, the same three survivors | pass, three survivors | closed |
+| DRC, LVS, routing, M7 bands | clean | pass, no overflow, 0 router violations | pass | closed |
+| Hand-off views | committed, rebuilt-checked | `views/1.2.1`: LEF, 12 Liberty models, 12 numbered SDCs | `views/` | `views` and `views-broken` pass on R8's models with the corrected check (run by hand, not yet inside `make signoff`) |
 
 Records in `runs/`: `release.rst` (R1 to R8), `repairs.rst` (the repairs of 1.2), `repair_dry_run.rst` (run RD1), `views_revision.rst`, `eco_counter_clear.rst`
 (the 1.2 ECO's development), `r3_signoff.txt`, `r5_signoff.txt`, `r6_signoff.txt`,
@@ -164,16 +164,11 @@ cache folder.
 
 ## Open items
 
-- Release 1.2.1's timing models are 36 to 64 ps pessimistic on the
-  `fabric_rst_n` setup arc, so the own checks `views` and `views-broken` fail and stand in
-  `signoff/pending`. The repaired capture makes the raw reset a data input
-  bounded with `-ignore_clock_latency`, and the views flow does not re-time
-  input setup arcs on the flat block.
 - The SRAMs have typical views only. With derates founded on the kit's
   spread between corners the walker misses setup at SS by 89.6 ps and the
   window table's inputs hold at FF by 0.6 ps; meeting that would take the
-  hit banks clocked about 130 ps ahead of the walker
-  (`doc/specification.rst`, Timing budget).
+  hit banks clocked about 130 ps ahead of the walker (specification,
+  Timing budget).
 - The sign-off command does not time the synchronizers' clear arcs, so the
   reset bounds to `hit_tready` and `seed_tvalid` rest on the own check
   `make check-reset-bound`. The models and SDCs of 1.1 and 1.2 lack the arc
