@@ -1,5 +1,5 @@
-Clock trees, releases 1.0 and 1.1
-=================================
+Clock trees, releases 1.0, 1.1 and 1.2.1
+========================================
 
 Release 1.0 built its tree from ``BUFx12f`` with ``BUFx16f`` roots. Release
 1.1 builds it from ``BUFx10``, puts ``BUFx16f`` on the first three levels
@@ -133,6 +133,64 @@ None of them passes through an SRAM. The hit-bank read into
 ``u_enum.e_c_above``, 1.0's worst path, is not among them, since the SRAM
 clocks stay as in 1.0 and no clock gate was put on them.
 
+
+Release 1.2.1
+-------------
+
+``make clock-figures``'s script (``flow/scripts/clock_figures.tcl``, one
+session for each corner) run by hand on run R8's final database and SPEF.
+Pins of ``core_clk`` registers: 6,380 (1.1: 6,156). Times in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Latency min / mean / max
+     - Spread
+     - Skew, setup
+     - Clock-pin slew, worst
+     - Clock network power, default activity (mW)
+   * - SS
+     - ``core_clk`` registers
+     - 301.1 / 355.3 / 414.9
+     - 113.8
+     - 236.4
+     - 56.0
+     - 3.77
+   * - TT
+     - ``core_clk`` registers
+     - 222.8 / 262.4 / 309.1
+     - 86.3
+     - 175.7
+     - 48.8
+     - 4.66
+   * - FF
+     - ``core_clk`` registers
+     - 178.5 / 210.1 / 250.3
+     - 71.8
+     - 142.9
+     - 47.4
+     - 6.22
+   * - SS
+     - SRAMs (8)
+     - 346.5 / 364.6 / 377.7
+     - 31.2
+     -
+     - 32.2
+     -
+   * - SS
+     - ``fabric_clk`` registers (108)
+     - 85.6 / 92.3 / 96.0
+     - 10.5
+     - 41.4
+     - 29.6
+     -
+
+The tree holds 1,067 cells, thirteen deep at the most (1.1: 1,020, eleven).
+The clock-pin slew limit of 60 ps holds at TT (48.8 ps). Mean latency at SS
+is 20.5 ps above 1.1's and the spread 29.6 ps wider. Which subtrees hold
+the two extra levels, and the cause of the wider spread, were not traced.
 
 Tree trials
 -----------

@@ -66,7 +66,7 @@ are run R8's; release 1.1's are run R2's (release 1.2 equals them within
 | Synthesized and placed cells | planned about 52,000 | 57,787 and 61,260 with taps (R7) | 57,395 and 59,161 without taps | 18% above plan |
 | Standard-cell power, TT, `workload` | at most 8.4 mW | 7.78 mW (clock 2.66, registers 2.80, logic 2.33) | 7.71 mW | closed |
 | Total power (SRAMs estimated) | recorded | 49.7 mW | 49.6 mW | estimate |
-| Clock latency at SS, mean | recorded | 355.3 ps (spread 113.8), flow report | 334.8 ps | open: 20 ps above 1.1 |
+| Clock latency at SS, mean | recorded | 355.3 ps (spread 113.8), clock figures of R8 (`runs/clocks.rst`) | 334.8 ps | open: 20 ps above 1.1 |
 | Clock pin slew at SS | under 60 ps | 56.0 ps, flow report | 46.8 ps at TT | closed |
 | SLVT share | at most 32% | 15.5%, class report | 18.5% | closed |
 | IR drop | at most 3% | 2.48% (estimate) | 2.43% / 2.50% | closed |
@@ -185,6 +185,9 @@ cache folder.
   added, and `eco_corner.tcl` later lost a comment and a no-op line, so a
   `make signoff` at the newest commit reruns that stage. `--release` was
   not run.
+- Release 1.2.1 holds 2,117 hold buffers against 1.1's 1,240, the rise
+  almost wholly in the weight store and the hidden layer; the cause was not
+  analysed (`runs/hold_study.rst`).
 - The 1.28 GHz grade was not built (`runs/grade_closure.rst`).
 - Clock latency is 20 ps above 1.1's at SS and 43 ps above 1.0's; the
   subtrees under the clock gates set it (`runs/clocks.rst`).
