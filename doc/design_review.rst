@@ -459,3 +459,18 @@ and two of 1.2's checks were held to what the documents claimed for them.
        ``make check-reset-bound-broken``, which fails on a bypassed reset
        gate and a delayed ``seed_tvalid``. The sign-off command itself does
        not time the arcs.
+   * - U6
+     - The views check held each model arc to the first path that OpenSTA
+       listed on the flat block, and OpenSTA lists paths path group by path
+       group. ``fabric_rst_n``, whose rising paths end at its
+       synchronizer's recovery checks and, after U2, at the AHB capture's
+       data input, was read from the recovery checks (64 ps better at SS),
+       so the correct models failed, and a model that left out the capture
+       path would have passed.
+     - medium
+     - The check takes the worst path over every group
+       (``-sort_by_slack``).
+     - ``make check-views-broken``, which now also moves
+       ``fabric_rst_n``'s setup arc 20 ps earlier and requires every
+       planted entry on the side that its move makes; the check before the
+       fix misses that entry. Both checks pass in run R9.

@@ -2,7 +2,7 @@ OVIEDO-DSS releases
 ===================
 
 Four releases of the seeder slice exist. Release 1.2.1 is the current one:
-release 1.2 with two repairs, laid out anew and signed off on run R7
+release 1.2 with two repairs, laid out anew and signed off on run R9
 (section Release 1.2.1). Release 1.2 is release 1.1 with a counter clear
 added in metal only, signed off on run R5, and its timing models were
 revised in run R6 (section Views revision of 1.1 and 1.2). Release 1.1 has
@@ -12,7 +12,7 @@ for later metal-only ECOs. A 1.28 GHz grade of release 1.2 was begun and
 not built (section Release 1.3). Release 1.0 stays buildable from its own
 commit, and releases 1.1 and 1.2 from commit 8cd9bb3.
 
-Release 1.2.1 (run R7)
+Release 1.2.1 (run R9)
 ----------------------
 
 Changes
@@ -77,27 +77,21 @@ the landing check. Its scripts stay in the tree and run at commit 8cd9bb3
 Status
 ~~~~~~
 
-Run R8 ended ``SIGNOFF PASS oviedo_dss_repair: 30 passed; not applicable:
-frozen, antenna, levels, record`` with ``--record`` (run record Release run
-R8). It finished the layout of run R7, whose sign-off had failed on setup at
-SS (-2.0 ps on four ``hit_tdata`` inputs): sign-off times one corner a
-session and read that path and a hold path at FF below zero, where the
-flow's three-corner sessions read them positive, so a one-corner ECO stage
-was added after the ECO stage. Nine of the eleven own checks passed in R8.
-The ``views`` check and its damaged copy failed on the ``fabric_rst_n``
-setup arc of every model. The fault was in the check, which took the first
-path that OpenSTA listed rather than the worst: ``fabric_rst_n`` reaches
-both its synchronizer's recovery checks and the AHB capture's data input,
-two path groups, and the model's arc is the worst of both. With the check
-corrected both pass on R8's final database and the committed models (run
-record, Views check corrected on R8's models). ``--release`` was not run on
-R8.
+Run R9, one uninterrupted ``make signoff`` in a clean clone of commit
+f2738ef, ended ``SIGNOFF PASS oviedo_dss_repair: 31 passed; not
+applicable: frozen, antenna, levels``, with ``record`` holding its figures
+to the committed rows of ``runs/signoff.csv``, and all eleven own checks
+passed, among them the views check and the reset bounds. ``signoff run
+--release`` on R9's build at f2738ef ended ``SIGNOFF PASS`` as well. The
+flow has a one-corner ECO stage after the ECO stage, since sign-off times
+one corner a session and the flow's three-corner sessions read a few paths
+better (run record, Release runs R7 to R9).
 
-.. list-table:: Sign-off figures, release 1.2.1 (R8) against 1.1 (R2)
+.. list-table:: Sign-off figures, release 1.2.1 (R9) against 1.1 (R2)
    :header-rows: 1
 
    * - Figure
-     - 1.2.1 (R8)
+     - 1.2.1 (R9)
      - 1.1 (R2)
    * - Setup ``func`` SS / TT / FF
      - +9.88 / +163.7 / +242.0 ps

@@ -414,3 +414,48 @@ VIEW_INPUTS=``):
 ``flow/scripts/views.tcl`` times output ports alone, where every path of
 one call ends in the group of the clock that the output delay names, so the
 models are unchanged and ``views/1.2.1`` stands as committed.
+
+Release run R9, release 1.2.1
+=============================
+
+Two clean clones were built on this machine, each with 8 threads and an
+empty ``HOME``.
+
+* R9a, a clone of 9108d91 (the commit before the views check was
+  corrected), ran ``make repair-finish`` from 05:55 to 07:49. Its synthesis
+  netlist equals R8's but for the source paths in ``src`` attributes, and
+  its placed, tree, routed, ECO, one-corner ECO and final databases, final
+  DEF and netlist are byte-equal to R8's (which took R7's databases up to
+  the ECO stage). R8's database thus rebuilds from committed files, and the
+  one-corner stage's later edit (a comment and a second ``read_spef``)
+  changed nothing.
+* R9, a clone of f2738ef (views check corrected), ran one uninterrupted
+  ``make signoff`` from 06:44 to 09:36, beside R9a and, from 08:02, the
+  landing check. Stage ends: synthesis 06:46, placement 06:55, tree 07:03,
+  route 07:34, ECO 08:07, one-corner ECO 08:32, finish 08:36, views 08:40,
+  sign-off 09:09, own checks 09:36.
+
+R9's final DEF, database and netlist are byte-equal to R8's, every file of
+``views/1.2.1`` equals its rebuilt copy, and ``make repair-pictures``
+redraws ``r9_layout.png`` and ``r9_density.png`` byte-equal to R7's
+pictures. Verdict (``r9_signoff.txt``)::
+
+    SIGNOFF PASS oviedo_dss_repair: 31 passed; not applicable: frozen, antenna, levels
+    PASS  record       18 of 18 items passed
+    Own checks: 11 of 11 PASS
+
+``record`` compares against the rows that R8's ``--record`` committed, so
+R9's figures are R8's: setup ``func`` +9.88 ps at SS, hold +3.0 ps at FF,
+power 49.67 mW with the SRAMs' estimate, 3.0157e+05 um of wire. The ``views``
+check passes on all six models (largest difference 2.49 to 2.56 ps) and
+``views-broken`` reports each of its planted entries, ``fabric_rst_n``'s
+among them, on its side. The reset bounds pass at SS and FF in both modes.
+
+``signoff run signoff/oviedo_dss_repair.toml --release -j 7`` on R9's
+build in its clone at f2738ef (09:38 to 10:05)::
+
+    SIGNOFF PASS oviedo_dss_repair: 31 passed; not applicable: frozen, antenna, levels
+
+Not run on R9: ``make hold-study`` and ``make clock-figures`` through make
+(their scripts ran by hand on R8's equal database, in the hold and clock
+records).

@@ -384,6 +384,39 @@ loaded before it.
      - 61,260 with taps
      - 301,574 um of wire
 
+   * - R9a
+     - 9108d91, clean clone
+     - 8
+     - delay-driven
+     - release 1.2.1 rebuilt through ``make repair-finish`` (1 h 54 min):
+       synthesis netlist equal to R8's but for source paths; placed, tree,
+       routed, ECO, one-corner ECO and final databases, final DEF and
+       netlist byte-equal to R8's
+     - +9.88
+     - 0
+     - +3.0 at FF
+     - 0
+     - 0
+     - 57,787
+     - 61,260 with taps
+     - 301,574 um of wire
+   * - R9
+     - f2738ef, clean clone, empty ``HOME``
+     - 8
+     - delay-driven
+     - release 1.2.1, one uninterrupted ``make signoff`` (2 h 52 min):
+       ``SIGNOFF PASS`` (31 passed, record compared), 11 of 11 own checks;
+       final database byte-equal to R8's, views equal to ``views/1.2.1``;
+       then ``--release``
+     - +9.88
+     - 0
+     - +3.0 at FF
+     - 0
+     - 0
+     - 57,787
+     - 61,260 with taps
+     - 301,574 um of wire
+
 Records
 -------
 
@@ -407,5 +440,7 @@ Records
 * ``repairs.rst``: the two repairs of release 1.2, their tests on 1.2 and on
   the repaired RTL.
 * ``repair_dry_run.rst``: run RD1, the repaired release's flow on 1.2's RTL.
-* ``release.rst``, sections Release run R7 and Release run R8: release
-  1.2.1.
+* ``release.rst``, sections Release run R7, Release run R8, Views check
+  corrected on R8's models and Release run R9: release 1.2.1.
+* ``hold_study.rst`` and ``clocks.rst`` also hold release 1.2.1's figures,
+  on R8's final database.

@@ -10,10 +10,10 @@ layers as 128-bit words, exactly 14 cycles after the candidate register. An
 AHB-Lite port loads the weights and the window table and reads counters. It is
 one flat block on ASAP7 at 1.2 GHz.
 
-![Routed layout of release 1.2.1, run R7](runs/r7_layout.png)
+![Routed layout of release 1.2.1, run R9](runs/r9_layout.png)
 
-Routed layout of release 1.2.1 (run R7, commit 64dec34; run R8 finished
-the same layout with two one-corner ECO rounds), cells coloured by unit:
+Routed layout of release 1.2.1 (run R9, commit f2738ef, `make
+repair-pictures` on the final database), cells coloured by unit:
 hit banks in the west third, the weight memory north centre, the window
 table east, the network array across the middle, spare cells in grey, the
 reserved M7 bands shaded. Release 1.2's picture of run R5 is
@@ -21,13 +21,21 @@ reserved M7 bands shaded. Release 1.2's picture of run R5 is
 
 ## Targets and results
 
-**Release 1.2.1 (release 1.2 with its repairs): SIGNOFF PASS (run R8); the release run of a clean clone has not been run.** Release
+**Release 1.2.1 (release 1.2 with its repairs): SIGNOFF PASS (run R9).** Release
 1.2.1 repairs two defects of 1.2: cycles lost between events that the
 throughput rule covers, and a write sampled at the last edge of a fabric
 reset being carried out (`doc/release.rst`, section Release 1.2.1, and
 `runs/repairs.rst`). The repairs are patches on 1.2's sources in `repair/`,
 and the block is laid out anew by release 1.1's stages in
-`build/oviedo_dss_repair`, with its views in `views/1.2.1`. Run R8 (clone of commit 3c489e4 holding run R7's databases up to the ECO stage, then a one-corner ECO stage, finish and views) ended `SIGNOFF PASS oviedo_dss_repair: 30 passed; not applicable: frozen, antenna, levels, record` with `--record`, which wrote the configuration's rows of `runs/signoff.csv` (`runs/r8_signoff.txt`). Nine of the eleven own checks passed there. `views` and `views-broken` failed on the `fabric_rst_n` setup arc, and the fault was in the check: it took the first of the paths that OpenSTA lists group by group, not the worst. With the check corrected, both pass on R8's final database and committed models (`runs/release.rst`, section Views check corrected on R8's models). R8 is not one uninterrupted clean-clone build, and `--release` was not run on it (`runs/release.rst`, Release runs R7 and R8).
+`build/oviedo_dss_repair`, with its views in `views/1.2.1`. Run R9, one
+uninterrupted `make signoff` in a clean clone of commit f2738ef with an
+empty `HOME` (2 h 52 min), ended `SIGNOFF PASS oviedo_dss_repair: 31
+passed; not applicable: frozen, antenna, levels`, with `record` holding the
+figures to the committed rows of `runs/signoff.csv`, and all eleven own
+checks passed (`runs/r9_signoff.txt`). Its final database is byte-equal to
+run R8's and its rebuilt views equal the committed ones. `signoff run
+--release` on R9's build at f2738ef ended `SIGNOFF PASS oviedo_dss_repair:
+31 passed` as well (`runs/release.rst`, Release run R9).
 
 Two checks of 1.2 were weaker than documented. The bound from `core_rst_n`
 to `hit_tready` and `seed_tvalid` runs through a synchronizer's clear arc,
@@ -54,10 +62,10 @@ routed scratch database and are recorded in `runs/grade_closure.rst`; no
 build, views or sign-off of it exist, and `make signoff` leaves it out.
 
 Figures by the sign-off command unless named otherwise. Release 1.2.1's
-are run R8's; release 1.1's are run R2's (release 1.2 equals them within
+are run R9's (equal to R8's); release 1.1's are run R2's (release 1.2 equals them within
 0.5 ps, runs R5 and R6).
 
-| Target | Limit | Release 1.2.1 (R8) | Release 1.1 (R2) | Status of 1.2.1 |
+| Target | Limit | Release 1.2.1 (R9) | Release 1.1 (R2) | Status of 1.2.1 |
 |---|---|---|---|---|
 | Setup at SS, `func` (TT, FF) | no violation | +9.9 ps (+163.7, +242.0) | +10.3 ps (+162.6, +224.1) | closed; estimate on paths through the SRAMs (walker +15.0 ps, -89.6 ps with the kit's spread) |
 | Setup `shift` SS | no violation | +19.2 ps | +70.5 ps | closed |
@@ -74,14 +82,14 @@ are run R8's; release 1.1's are run R2's (release 1.2 equals them within
 | Latency, throughput | 14 cycles, one candidate per cycle across events | 14 for every word, 1000 permille, every boundary of `event_boundary` without a lost cycle | 14, 1000 permille (cycles lost at some boundaries) | closed |
 | Bench, gatesim, equivalence, coverage, mutants | the command's bars | pass, 12 runs, the same three survivors | pass, three survivors | closed |
 | DRC, LVS, routing, M7 bands | clean | pass, no overflow, 0 router violations | pass | closed |
-| Hand-off views | committed, rebuilt-checked | `views/1.2.1`: LEF, 12 Liberty models, 12 numbered SDCs | `views/` | `views` and `views-broken` pass on R8's models with the corrected check (run by hand, not yet inside `make signoff`) |
+| Hand-off views | committed, rebuilt-checked | `views/1.2.1`: LEF, 12 Liberty models, 12 numbered SDCs | `views/` | closed: `views` and `views-broken` pass (R9) |
 
-Records in `runs/`: `release.rst` (R1 to R8), `repairs.rst` (the repairs of 1.2), `repair_dry_run.rst` (run RD1), `views_revision.rst`, `eco_counter_clear.rst`
-(the 1.2 ECO's development), `r3_signoff.txt`, `r5_signoff.txt`, `r6_signoff.txt`,
+Records in `runs/`: `release.rst` (R1 to R9), `repairs.rst` (the repairs of 1.2), `repair_dry_run.rst` (run RD1), `views_revision.rst`, `eco_counter_clear.rst`
+(the 1.2 ECO's development), `r3_signoff.txt`, `r5_signoff.txt`, `r6_signoff.txt`, `r8_signoff.txt`, `r9_signoff.txt`,
 `hold_study.rst`,
 `clocks.rst`, `abc_trial.rst`, `analyses.rst`, `size.rst`, `closure.rst`,
 `runs.rst`, `grade_closure.rst` (the 1.28 GHz grade's trials, with its placement picture
-`t1_grade_placement.png`), and the layout and density pictures `r7_layout.png`, `r7_density.png`, `r5_eco_layout.png`,
+`t1_grade_placement.png`), and the layout and density pictures `r9_layout.png`, `r9_density.png`, `r5_eco_layout.png`,
 `r2_layout.png`, `r2_density.png`.
 
 ## Layout of the repository
@@ -119,8 +127,8 @@ and the repaired release through placement: its four-state reset check,
 synthesis, floorplan and placement, the floorplan and scan check and the scan
 shift simulation on the placed design (each also on a damaged copy, which
 must fail), and `signoff --early` on the placed database. In a clean clone of
-commit 0b4bca5 with an empty `HOME`, `make ci THREADS=4` passed in 29
-minutes beside two layout runs (run by hand, without the package
+commit 8d5aef5 with an empty `HOME`, `make ci THREADS=4` passed in 19
+minutes beside a layout run (run by hand, without the package
 installation of `.ci/run`). Single stages:
 
     make synth          # ORFS synthesis
@@ -179,12 +187,7 @@ cache folder.
 - The resizer's buffering moves stop an ECO session on a routed database
   with RSZ-0074, so the one-corner setup round uses threshold swaps and
   upsizing alone, and the ECO stage keeps its full move list only because
-  R7's ECO stage happened to get through (`runs/repair_dry_run.rst`).
-- Run R8 is not one uninterrupted clean-clone build: it continued R7's
-  databases up to the ECO stage in a new clone with the one-corner stage
-  added, and `eco_corner.tcl` later lost a comment and a no-op line, so a
-  `make signoff` at the newest commit reruns that stage. `--release` was
-  not run.
+  it got through on this layout (runs R7 and R9; `runs/repair_dry_run.rst`).
 - Release 1.2.1 holds 2,117 hold buffers against 1.1's 1,240, the rise
   almost wholly in the weight store and the hidden layer; the cause was not
   analysed (`runs/hold_study.rst`).
@@ -193,11 +196,11 @@ cache folder.
   subtrees under the clock gates set it (`runs/clocks.rst`).
 - The placed count stands 18% above the planned 52,000 with taps. No ABC
   delay target kept the placed margin (`runs/abc_trial.rst`).
-- The landing check took 29 minutes at 4 threads in a clean clone on a
-  loaded machine (commit 0b4bca5), above the 20 minutes aimed at.
 - Orders inside the tools that might follow heap addresses were not
-  searched for, so a build on another host or tool version can differ.
-- The timing models stay within 2.3 ps of the flat block at 5, 20 and 50 fF
-  on their output tables (`runs/views_revision.rst`); transition tables are
-  not checked, and output pins carry no capacitance.
+  searched for. Run R9 repeated R8's databases byte for byte, but a build
+  with other tool versions can differ.
+- The timing models stay within 2.6 ps of the flat block at 5, 20 and 50 fF
+  (1.2.1, run R9; 2.3 ps for 1.1 and 1.2, `runs/views_revision.rst`), the
+  differences lying on the output tables between index points; transition
+  tables are not checked, and output pins carry no capacitance.
 - Three mutants survive, as in 1.0 (`doc/verification.rst`).
