@@ -58,9 +58,43 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -apply_ndr none
 
+# Builder's delay buffers
+# The builder balances each clock gate's subtree against the register tree
+# by its own delay estimate, with delay buffers in the gates' tree, in front
+# of gates and in a chain in front of the register tree. On this design it
+# over-pads: the chain held seven buffers, and the flow then padded every
+# gate up to the registers behind it, so that the mean latency at SS stood
+# about 60 ps above the latest gated group. All of them come out here, and
+# the balance below pads each branch only up to the latest one.
+set builder_delays {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend builder_delays [$inst getName]
+  }
+}
+if {[llength $builder_delays]} {
+  remove_buffers {*}$builder_delays
+}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    error "delay buffer [$inst getName] of the builder is left"
+  }
+}
+puts "[llength $builder_delays] delay buffers of the builder removed"
+
 # Trunk
 # The first three levels below core_clk carry every register's clock, so
-# BUFx16f there takes about 11 ps off every latency for 0.04 mW.
+# BUFx16f there takes about 11 ps off every latency for 0.04 mW. A buffer of
+# those levels that drives clock gates rather than buffers stays as it is:
+# the larger input would load the level above it.
+proc drives_buffers {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set trunk_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set nets [list [$block findNet core_clk]]
 for {set level 1} {$level <= 3} {incr level} {
@@ -69,7 +103,9 @@ for {set level 1} {$level <= 3} {incr level} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      $inst swapMaster $trunk_buffer
+      if {[drives_buffers $inst]} {
+        $inst swapMaster $trunk_buffer
+      }
       lappend next [[$inst findITerm Y] getNet]
     }
   }
@@ -96,37 +132,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "$leaves leaf buffers resized to BUFx8"
-
-# Builder's delay buffers
-# The builder delays the early clock gates with delay buffers of the tree's
-# cell. Each of those drives one to four gates, where a BUFx2 gives about the
-# same delay for a quarter of the power, and the gated-branch step below
-# evens out what is left. The chain at the root of the ungated registers
-# drives the whole register tree and keeps its cells.
-proc feeds_gates_only {inst} {
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    if {[string match delaybuf_* [$load getName]]} {
-      if {![feeds_gates_only $load]} {
-        return 0
-      }
-    } elseif {![string match ICG* [[$load getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set resized 0
-foreach inst [$block getInsts] {
-  if {[string match delaybuf_* [$inst getName]] && [feeds_gates_only $inst]} {
-    $inst swapMaster $delay_cell
-    incr resized
-  }
-}
-puts "$resized delay buffers of the builder resized to BUFx2"
 
 # SRAMs onto the register tree
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
@@ -225,18 +230,17 @@ dict for {name net} $spread_nets {
 }
 puts "Split [dict size $spread_nets] spread leaf nets with $split_count buffers"
 
-# Gated branches
-# The builder balances the clock gates as plain sinks, so a gate that drives a
-# large buffered group clocks its registers up to 50 ps before a gate that
-# drives a few flip-flops directly. Each gate whose registers arrive early gets
-# BUFx2 cells in front of its clock pin, one for each 18 ps that its registers'
-# mean lies before that of the ungated registers, at the slow corner.
-estimate_parasitics -placement
-set slow_latency {}
-dict for {pin pin_latency} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-  dict set slow_latency [sta::get_full_name $pin] [dict get $pin_latency SS]
-}
-
+# Balance
+# Every branch is padded up to the latest one, which is a large gated group
+# (a gate, then three buffer levels). Latencies are the slow corner's on the
+# placement estimate, and a group's figure is the mean over its registers.
+# First the early leaves of a crowded branch of the gates' tree move behind
+# buffers of their own. Then the register tree gets a chain of clock buffers
+# in front of its root, until its registers' mean is within half a buffer of
+# the latest gated group. Then each leaf of the gates' tree gets BUFx2 cells
+# in front of it for the delay that all its gates lack, so that they share
+# it, and last each gate gets BUFx2 cells in front of its clock pin for what
+# it still lacks, one for each 18 ps.
 proc register_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -251,37 +255,184 @@ proc register_sinks {net} {
   return $sinks
 }
 
-proc mean_latency {pins} {
-  set times [lmap pin $pins {dict get $::slow_latency $pin}]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+# Mean latency at the slow corner of the registers below each gate, and of
+# the ungated registers under the key "", in seconds
+proc group_means {} {
+  estimate_parasitics -placement
+  set latency {}
+  dict for {pin pin_latency} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set latency [sta::get_full_name $pin] [dict get $pin_latency SS]
+  }
+  set block [ord::get_db_block]
+  set means {}
+  set groups [list "" [$block findNet core_clk]]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend groups [$inst getName] [[$inst findITerm GCLK] getNet]
+    }
+  }
+  foreach {name net} $groups {
+    set pins [register_sinks $net]
+    if {![llength $pins]} continue
+    set times [lmap pin $pins {dict get $latency $pin}]
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
 }
 
-set gates {}
+proc latest_gate {means} {
+  set latest 0
+  dict for {name mean} $means {
+    if {$name ne "" && $mean > $latest} {
+      set latest $mean
+    }
+  }
+  return $latest
+}
+
+proc location_of {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Gates' trunk
+# Without the builder's delay buffers, each of the two branches of the gates'
+# tree drives ten to fifteen leaves over up to 165 um, which took 45 ps and
+# left a slow edge at the leaves. On such a branch the leaves whose gates
+# are all more than 40 ps earlier than the branch's latest gated group move
+# behind a clock buffer for each square of 60 um, at the centre of their
+# leaves; they are padded later anyway. The leaves of the late groups stay.
+set means [group_means]
+set trunk_count 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![string match BUF* [[$load getMaster] getName]]} {
+      set leaves {}
+      break
+    }
+    set latest 0
+    foreach gate_iterm [[[$load findITerm Y] getNet] getITerms] {
+      set gate [$gate_iterm getInst]
+      if {[$gate_iterm isInputSignal] && [dict exists $means [$gate getName]]} {
+        set latest [expr {max($latest, [dict get $means [$gate getName]])}]
+      }
+    }
+    if {$latest == 0} {
+      set leaves {}
+      break
+    }
+    lappend leaves [list $iterm $latest]
   }
+  if {[llength $leaves] < 8} continue
+  set branch_latest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  set squares {}
+  foreach leaf $leaves {
+    lassign $leaf iterm latest
+    if {$latest > $branch_latest - 40e-12} continue
+    lassign [location_of $iterm] x y
+    dict lappend squares [list [expr {int($x / 60.0)}] [expr {int($y / 60.0)}]] [list $iterm $x $y]
+  }
+  set index 0
+  dict for {key members} $squares {
+    set pins [lmap member $members {sta::find_pin [string map {\\ {}} [[[lindex $member 0] getInst] getName]]/A}]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set name [string map {\\ {} \[ _ \] _ . _} [$net getName]]_group$index
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list $centre_x $centre_y] -buffer_name $name -net_name $name
+    incr index
+    incr trunk_count
+  }
+  puts [format "Branch %s: %d leaves, %d behind %d buffers" [$net getName] [llength $leaves] \
+    [tcl::mathop::+ 0 {*}[lmap {key members} $squares {llength $members}]] $index]
 }
-set ungated_sinks [register_sinks [$block findNet core_clk]]
-set target [mean_latency $ungated_sinks]
+
+# Register tree root
+set root_net [$block findNet core_clk_regs]
+if {$root_net eq "NULL"} {
+  error "the builder made no register tree (net core_clk_regs)"
+}
+set root_iterm [[[$root_net getFirstOutput] getInst] findITerm A]
+set root_pin [sta::find_pin [[$root_iterm getInst] getName]/A]
+set root_count 0
+while {1} {
+  set means [group_means]
+  set target [latest_gate $means]
+  set ungated [dict get $means ""]
+  puts [format "Register tree at %.1f ps, latest gated group at %.1f ps" \
+    [expr {$ungated * 1e12}] [expr {$target * 1e12}]]
+  if {$ungated >= $target - 10e-12} break
+  if {$root_count >= 12} {
+    error "the register tree is still early after $root_count delay buffers"
+  }
+  set name register_root_delay$root_count
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects $root_pin] -load_pins $root_pin \
+    -location [location_of $root_iterm] -buffer_name $name -net_name $name
+  incr root_count
+}
+set target [dict get $means ""]
+
+# Leaves of the gates' tree
 set step 18e-12
-set delay_count 0
-foreach inst $gates {
-  set sinks [register_sinks [[$inst findITerm GCLK] getNet]]
-  if {![llength $sinks]} continue
-  set count [expr {int(round(($target - [mean_latency $sinks]) / $step))}]
-  lassign [[$inst findITerm CLK] getAvgXY] found x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set clock_pin [sta::find_pin [string map {\\ {}} [$inst getName]]/CLK]
-  for {set index 0} {$index < $count} {incr index} {
-    set delay [string map {\\ {} \[ _ \] _ . _} [$inst getName]]_delay$index
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
-      -location $location -buffer_name $delay -net_name $delay
-    incr delay_count
+set leaf_count 0
+set leaves 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set lack inf
+  set gates 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match ICG* [[$load getMaster] getName]] && [dict exists $means [$load getName]]} {
+      set lack [expr {min($lack, $target - [dict get $means [$load getName]])}]
+      incr gates
+    } else {
+      set lack -inf
+    }
   }
+  if {!$gates || $lack < $step} continue
+  set input [$inst findITerm A]
+  set pin [sta::find_pin [string map {\\ {}} [$inst getName]]/A]
+  set count [expr {int($lack / $step)}]
+  for {set index 0} {$index < $count} {incr index} {
+    set name [string map {\\ {} \[ _ \] _ . _} [$inst getName]]_delay$index
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [location_of $input] -buffer_name $name -net_name $name
+    incr leaf_count
+  }
+  incr leaves
 }
-puts [format "Ungated registers at %.1f ps; %d delay buffers before %d clock gates" \
-  [expr {$target * 1e12}] $delay_count [llength $gates]]
+
+# Gates
+set means [group_means]
+set gate_count 0
+set gates 0
+dict for {gate mean} $means {
+  if {$gate eq ""} continue
+  set inst [$block findInst $gate]
+  set count [expr {int(round(($target - $mean) / $step))}]
+  set clock_iterm [$inst findITerm CLK]
+  set clock_pin [sta::find_pin [string map {\\ {}} $gate]/CLK]
+  for {set index 0} {$index < $count} {incr index} {
+    set name [string map {\\ {} \[ _ \] _ . _} $gate]_delay$index
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+      -location [location_of $clock_iterm] -buffer_name $name -net_name $name
+    incr gate_count
+  }
+  incr gates
+}
+set means [group_means]
+puts [format "Balanced at %.1f ps: %d buffers before the register tree, %d BUFx2 before %d leaves, %d before %d clock gates; latest gated group %.1f ps" \
+  [expr {$target * 1e12}] $root_count $leaf_count $leaves $gate_count $gates [expr {[latest_gate $means] * 1e12}]]
 
 # Planned arrivals of a speed grade
 if {[info exists ::env(FLOW_TREE_ARRIVALS)]} {
