@@ -147,6 +147,62 @@ while {[llength $frontier]} {
   set frontier $next
 }
 
+# Groups of core_clk registers
+# The ungated registers form one group and the registers below each clock
+# gate another. For each group: its registers, their latency, and the
+# clock path of its first register, cell by cell from the port with the
+# arrival at each output. Delay buffers of the tree builder are named
+# delaybuf_*.
+proc clock_chain {pin} {
+  set chain {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && [$net getName] ne "core_clk"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driving cell"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set is_gate [string match ICG* $master]
+    set name [string map {\\ {}} [$inst getName]]
+    set output [get_pins $name/[expr {$is_gate ? "GCLK" : "Y"}]]
+    set arrival [expr {([get_property $output arrival_min_rise] + [get_property $output arrival_max_rise]) / 2}]
+    set chain [linsert $chain 0 [list $name [regsub {_ASAP7_75t_[LR]$} $master ""] $arrival $is_gate]]
+    set net [[$inst findITerm [expr {$is_gate ? "CLK" : "A"}]] getNet]
+  }
+  return $chain
+}
+
+set groups {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+  set chain [clock_chain $pin]
+  set group ungated
+  foreach cell $chain {
+    if {[lindex $cell 3]} {
+      set group [lindex $cell 0]
+      break
+    }
+  }
+  set latency [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  if {![dict exists $groups $group]} {
+    dict set groups $group [list $latency [get_full_name $pin] $chain]
+  } else {
+    dict set groups $group [linsert [dict get $groups $group] 0 $latency]
+  }
+}
+set group_rows {}
+dict for {group entry} $groups {
+  set chain [lindex $entry end]
+  set first [lindex $entry end-1]
+  set latencies [lrange $entry 0 end-2]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set builder [llength [lsearch -all -glob [lmap cell $chain {lindex $cell 0}] delaybuf_*]]
+  lappend group_rows [list $group [llength $latencies] $mean [tcl::mathfunc::min {*}$latencies] \
+    [tcl::mathfunc::max {*}$latencies] [llength $chain] $builder $first $chain]
+}
+set group_rows [lsort -real -decreasing -index 2 $group_rows]
+
 # Clock network power
 # Every clock net toggles twice a cycle, and a gated clock at the default
 # activity of its enable, so this is not the workload figure of sign-off.
@@ -192,6 +248,23 @@ foreach key [lsort -index 0 -integer [dict keys $tree_cells]] {
 }
 puts $file "  total $total"
 puts $file "Clock network power at the default activity: $clock_power"
+puts $file ""
+puts $file "Groups of core_clk registers by mean latency (cells: on the path of the"
+puts $file "group's first register, from the port; builder: of them, the builder's delay buffers)"
+puts $file [format "  %-56s %5s %7s %7s %7s %5s %7s" group regs mean min max cells builder]
+foreach row $group_rows {
+  lassign $row group count mean low high cells builder
+  puts $file [format "  %-56s %5d %7.1f %7.1f %7.1f %5d %7d" $group $count $mean $low $high $cells $builder]
+}
+foreach row [list [lindex $group_rows 0] [lindex $group_rows [lsearch -index 0 $group_rows ungated]]] {
+  lassign $row group count mean low high cells builder first chain
+  puts $file ""
+  puts $file "Clock path of $first ($group)"
+  foreach cell $chain {
+    lassign $cell name master arrival
+    puts $file [format "  %-64s %-8s %7.1f" $name $master $arrival]
+  }
+}
 puts $file ""
 puts $file "Latency is counted from the clock port, midway between early and late arrival."
 puts $file "Spread is the max minus the min latency. Skew is report_clock_skew's, with derates and CRPR."
