@@ -9,7 +9,7 @@ RECORDS_SPEF ?= $(BUILD)/final/$(DESIGN).spef
 # so a missing report draws no congestion map.
 CONGESTION_REPORT ?= $(wildcard $(BUILD)/route/reports/congestion_after_repair.rpt)
 
-.PHONY: pictures clock-figures hold-study
+.PHONY: pictures clock-figures hold-study sram-estimate
 
 pictures: $(BUILD)/final/final.gds
 	mkdir -p $(RECORDS)
@@ -38,3 +38,15 @@ hold-study: $(BUILD)/final/final.gds
 	  $(OPENROAD) flow/scripts/hold_study.tcl > $(RECORDS)/hold_study.log 2>&1 \
 	  || { tail -5 $(RECORDS)/hold_study.log >&2; exit 1; }
 	cat $(RECORDS)/hold_study.txt
+
+# Paths through the SRAMs with the derates that the specification founds on
+# the kit's spread between corners, beside the SDC's, one corner a session
+sram-estimate: $(BUILD)/final/final.gds
+	mkdir -p $(RECORDS)
+	rm -f $(RECORDS)/sram_estimate.txt
+	for corner in SS FF; do \
+	  SRAM_CORNER=$$corner SRAM_ODB=$(RECORDS_ODB) SRAM_SPEF=$(RECORDS_SPEF) SRAM_OUT=$(RECORDS)/sram_estimate.txt \
+	  $(OPENROAD) flow/scripts/sram_estimate.tcl > $(RECORDS)/sram_estimate_$$corner.log 2>&1 \
+	  || { tail -20 $(RECORDS)/sram_estimate_$$corner.log >&2; exit 1; }; \
+	done
+	cat $(RECORDS)/sram_estimate.txt

@@ -14,7 +14,7 @@ REPAIR_SETTINGS := BUILD=$(REPAIR_BUILD) DESIGN_FILE=$(REPAIR_DESIGN_FILE) CONST
 REPAIR_MAKE = $(MAKE) --no-print-directory $(REPAIR_SETTINGS)
 
 .PHONY: repair-src repair-synth repair-floorplan repair-place repair-cts repair-route repair-eco repair-finish \
-  repair-views repair-views-commit repair-pictures repair-clock-figures repair-hold-study \
+  repair-views repair-views-commit repair-pictures repair-clock-figures repair-hold-study repair-sram-estimate \
   repair-fourstate repair-check repair-check-broken repair-scanshift repair-scanshift-broken repair-early \
   repair-csr-test repair-scanshift-final repair-floorplan-final repair-routing repair-routing-broken \
   repair-check-views repair-check-views-broken
@@ -79,7 +79,7 @@ repair-views-commit: repair-src
 	$(REPAIR_MAKE) views-commit $(REPAIR_VIEW_SETTINGS)
 
 # Records
-repair-pictures repair-clock-figures repair-hold-study: repair-src
+repair-pictures repair-clock-figures repair-hold-study repair-sram-estimate: repair-src
 	$(REPAIR_MAKE) $(patsubst repair-%,%,$@)
 
 # Checks through placement, as the landing check runs them

@@ -141,6 +141,7 @@ installation of `.ci/run`). Single stages:
     make views          # abstract LEF, Liberty per mode and corner, netlist, SPEF, GDS, SDC
     make check-views    # abstract bands and Liberty against flat timing (check-views-broken: damaged copies)
     make pictures clock-figures   # layout and density pictures, clock-tree figures
+    make sram-estimate  # paths through the SRAMs with the derates founded on the kit's spread
     make eco-src eco-synth eco-csr-test   # release 1.2: patched copy, its synthesis, the counter-clear test
     make eco-layout     # release 1.2: the netlist patch on 1.1's final database, routed among the other wires
     make grade-place grade-classes   # 1.28 GHz grade: placement with planned arrivals, worst setup by path class
