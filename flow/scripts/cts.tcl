@@ -195,15 +195,37 @@ foreach pin $sram_pins {
 # Those wires alone gave 137 ps of slew. Every leaf net with a register clock
 # pin over 50 ps at the slow corner is split into squares of 20 um, each with
 # a buffer at the centre of its registers, so that all its registers gain the
-# same level.
+# same level. A leaf whose driver lies more than 25 um from the centre of its
+# registers is split too: the placement estimate gave one such leaf, 50 um
+# from its seven registers, under 50 ps, and its routed wire 96 ps at SS.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+proc pin_location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 set spread_nets {}
+set far_nets 0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  set net [get_nets -of_objects $pin]
+  set name [get_full_name $net]
+  if {[dict exists $spread_nets $name]} continue
   if {[get_property $pin slew_max] > 50.0} {
-    set net [get_nets -of_objects $pin]
-    dict set spread_nets [get_full_name $net] $net
+    dict set spread_nets $name $net
+    continue
+  }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {![llength $driver]} continue
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [pin_location $load] 0}]] / [llength $loads]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [pin_location $load] 1}]] / [llength $loads]}]
+  lassign [pin_location [lindex $driver 0]] driver_x driver_y
+  if {abs($driver_x - $centre_x) + abs($driver_y - $centre_y) > 25.0} {
+    dict set spread_nets $name $net
+    incr far_nets
   }
 }
 
@@ -228,7 +250,7 @@ dict for {name net} $spread_nets {
     incr split_count
   }
 }
-puts "Split [dict size $spread_nets] spread leaf nets with $split_count buffers"
+puts "Split [dict size $spread_nets] spread leaf nets, $far_nets of them far from their driver, with $split_count buffers"
 
 # Balance
 # Every branch is padded up to the latest one, which is a large gated group
