@@ -42,32 +42,32 @@ foreach sram {fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
 
 # Hit stream, core_clk
 # Port delays on core_clk count from the clock pin and contain the arrival at
-# the register nearest the mean at FF, 225.130 ps late for -max and 195.123 ps
-# early for -min (u_features.feature_copy[2].copy_q[11]$_DFF_P_/CLK).
+# the register nearest the mean at FF, 212.403 ps late for -max and 184.051 ps
+# early for -min (u_csr.settings1[122]$_DFF_P_/CLK).
 set hit_inputs [get_ports {hit_tvalid hit_tdata[*] hit_tlast}]
 
-set_input_delay -clock core_clk -max 515.130 $hit_inputs
-set_input_delay -clock core_clk -min 195.123 $hit_inputs
-set_output_delay -clock core_clk -max 64.870 [get_ports hit_tready]
-set_output_delay -clock core_clk -min -195.123 [get_ports hit_tready]
+set_input_delay -clock core_clk -max 502.403 $hit_inputs
+set_input_delay -clock core_clk -min 184.051 $hit_inputs
+set_output_delay -clock core_clk -max 77.597 [get_ports hit_tready]
+set_output_delay -clock core_clk -min -184.051 [get_ports hit_tready]
 
 # Seed stream, core_clk
 set seed_outputs [get_ports {seed_tvalid seed_tdata[*] seed_tlast}]
 
-set_output_delay -clock core_clk -max 194.870 $seed_outputs
-set_output_delay -clock core_clk -min -195.123 $seed_outputs
+set_output_delay -clock core_clk -max 207.597 $seed_outputs
+set_output_delay -clock core_clk -min -184.051 $seed_outputs
 
 # AHB-Lite slave, fabric_clk
 # Port delays on fabric_clk count from the clock pin and contain the arrival at
-# the register nearest the mean at FF, 57.321 ps late for -max and 49.851 ps
-# early for -min (u_ahb_bridge.hrdata[10]$_SDFF_PP0_/CLK).
+# the register nearest the mean at FF, 56.212 ps late for -max and 48.838 ps
+# early for -min (u_ahb_bridge.hrdata[20]$_SDFF_PP0_/CLK).
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay -clock fabric_clk -max 1707.321 $ahb_inputs
-set_input_delay -clock fabric_clk -min 49.851 $ahb_inputs
-set_output_delay -clock fabric_clk -max 1592.679 $ahb_outputs
-set_output_delay -clock fabric_clk -min -49.851 $ahb_outputs
+set_input_delay -clock fabric_clk -max 1706.212 $ahb_inputs
+set_input_delay -clock fabric_clk -min 48.838 $ahb_inputs
+set_output_delay -clock fabric_clk -max 1593.788 $ahb_outputs
+set_output_delay -clock fabric_clk -min -48.838 $ahb_outputs
 
 # Scan ports
 # Chain 15 holds the fabric_clk flip-flops and chains 0 to 14 the core_clk
@@ -82,12 +82,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay -clock core_clk -max 558.450 $core_scan_inputs
-set_input_delay -clock core_clk -min 195.123 $core_scan_inputs
-set_output_delay -clock core_clk -max 108.190 $core_scan_outputs
-set_output_delay -clock core_clk -min -195.123 $core_scan_outputs
+set_input_delay -clock core_clk -max 545.723 $core_scan_inputs
+set_input_delay -clock core_clk -min 184.051 $core_scan_inputs
+set_output_delay -clock core_clk -max 120.917 $core_scan_outputs
+set_output_delay -clock core_clk -min -184.051 $core_scan_outputs
 
-set_input_delay -clock fabric_clk -max 1390.521 [get_ports {scan_in[15]}]
-set_input_delay -clock fabric_clk -min 49.851 [get_ports {scan_in[15]}]
-set_output_delay -clock fabric_clk -max 1275.879 [get_ports {scan_out[15]}]
-set_output_delay -clock fabric_clk -min -49.851 [get_ports {scan_out[15]}]
+set_input_delay -clock fabric_clk -max 1389.412 [get_ports {scan_in[15]}]
+set_input_delay -clock fabric_clk -min 48.838 [get_ports {scan_in[15]}]
+set_output_delay -clock fabric_clk -max 1276.988 [get_ports {scan_out[15]}]
+set_output_delay -clock fabric_clk -min -48.838 [get_ports {scan_out[15]}]

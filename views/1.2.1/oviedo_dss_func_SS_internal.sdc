@@ -23,21 +23,21 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # sta::set_preset_clr_arcs_enabled 1), or this bound ends at the
 # synchronizer's RESETN pins and the two ports go unchecked.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-# As above to the core_clk ports, less their clock arrival of 380.434 ps
-set_max_delay 452.866 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {hit_tready seed_tvalid}]
+# As above to the core_clk ports, less their clock arrival of 351.029 ps
+set_max_delay 482.271 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {hit_tready seed_tvalid}]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # fabric_rst_n clears the fabric reset synchronizer, which holds the bridge's
 # fabric side in reset. Its assertion must reach every fabric register input
 # within one fabric cycle, again through the synchronizer's clear arc.
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n]
-# As above to the fabric_clk ports, less their clock arrival of 98.936 ps
-set_max_delay 3234.064 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports {ahb_hresp}]
+# As above to the fabric_clk ports, less their clock arrival of 97.709 ps
+set_max_delay 3235.291 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports {ahb_hresp}]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # The raw fabric_rst_n forces ahb_hreadyout high through logic alone. Bound it
 # like a register-launched output: the bound is one fabric period, from which
 # the port's 1650 ps output delay is taken, leaving 1683 ps inside the block.
-# The output delay holds the port's clock arrival of 98.936 ps here, and the
+# The output delay holds the port's clock arrival of 97.709 ps here, and the
 # bound is shorter by as much.
-set_max_delay 3234.064 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports ahb_hreadyout]
+set_max_delay 3235.291 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports ahb_hreadyout]

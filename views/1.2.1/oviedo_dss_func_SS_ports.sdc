@@ -42,32 +42,32 @@ foreach sram {fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
 
 # Hit stream, core_clk
 # Port delays on core_clk count from the clock pin and contain the arrival at
-# the register nearest the mean at SS, 380.434 ps late for -max and 330.116 ps
-# early for -min (u_hidden.neuron[7].u_neuron.weights[0]$_DFF_P_/CLK).
+# the register nearest the mean at SS, 351.029 ps late for -max and 301.234 ps
+# early for -min (u_csr.settings0[83]$_DFF_P_/CLK).
 set hit_inputs [get_ports {hit_tvalid hit_tdata[*] hit_tlast}]
 
-set_input_delay -clock core_clk -max 670.434 $hit_inputs
-set_input_delay -clock core_clk -min 330.116 $hit_inputs
-set_output_delay -clock core_clk -max -90.434 [get_ports hit_tready]
-set_output_delay -clock core_clk -min -330.116 [get_ports hit_tready]
+set_input_delay -clock core_clk -max 641.029 $hit_inputs
+set_input_delay -clock core_clk -min 301.234 $hit_inputs
+set_output_delay -clock core_clk -max -61.029 [get_ports hit_tready]
+set_output_delay -clock core_clk -min -301.234 [get_ports hit_tready]
 
 # Seed stream, core_clk
 set seed_outputs [get_ports {seed_tvalid seed_tdata[*] seed_tlast}]
 
-set_output_delay -clock core_clk -max 39.566 $seed_outputs
-set_output_delay -clock core_clk -min -330.116 $seed_outputs
+set_output_delay -clock core_clk -max 68.971 $seed_outputs
+set_output_delay -clock core_clk -min -301.234 $seed_outputs
 
 # AHB-Lite slave, fabric_clk
 # Port delays on fabric_clk count from the clock pin and contain the arrival at
-# the register nearest the mean at SS, 98.936 ps late for -max and 85.395 ps
-# early for -min (u_ahb_bridge.hrdata[20]$_SDFF_PP0_/CLK).
+# the register nearest the mean at SS, 97.709 ps late for -max and 84.007 ps
+# early for -min (u_ahb_bridge.hrdata[9]$_SDFF_PP0_/CLK).
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay -clock fabric_clk -max 1748.936 $ahb_inputs
-set_input_delay -clock fabric_clk -min 85.395 $ahb_inputs
-set_output_delay -clock fabric_clk -max 1551.064 $ahb_outputs
-set_output_delay -clock fabric_clk -min -85.395 $ahb_outputs
+set_input_delay -clock fabric_clk -max 1747.709 $ahb_inputs
+set_input_delay -clock fabric_clk -min 84.007 $ahb_inputs
+set_output_delay -clock fabric_clk -max 1552.291 $ahb_outputs
+set_output_delay -clock fabric_clk -min -84.007 $ahb_outputs
 
 # Scan ports
 # Chain 15 holds the fabric_clk flip-flops and chains 0 to 14 the core_clk
@@ -82,12 +82,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay -clock core_clk -max 713.754 $core_scan_inputs
-set_input_delay -clock core_clk -min 330.116 $core_scan_inputs
-set_output_delay -clock core_clk -max -47.114 $core_scan_outputs
-set_output_delay -clock core_clk -min -330.116 $core_scan_outputs
+set_input_delay -clock core_clk -max 684.349 $core_scan_inputs
+set_input_delay -clock core_clk -min 301.234 $core_scan_inputs
+set_output_delay -clock core_clk -max -17.709 $core_scan_outputs
+set_output_delay -clock core_clk -min -301.234 $core_scan_outputs
 
-set_input_delay -clock fabric_clk -max 1432.136 [get_ports {scan_in[15]}]
-set_input_delay -clock fabric_clk -min 85.395 [get_ports {scan_in[15]}]
-set_output_delay -clock fabric_clk -max 1234.264 [get_ports {scan_out[15]}]
-set_output_delay -clock fabric_clk -min -85.395 [get_ports {scan_out[15]}]
+set_input_delay -clock fabric_clk -max 1430.909 [get_ports {scan_in[15]}]
+set_input_delay -clock fabric_clk -min 84.007 [get_ports {scan_in[15]}]
+set_output_delay -clock fabric_clk -max 1235.491 [get_ports {scan_out[15]}]
+set_output_delay -clock fabric_clk -min -84.007 [get_ports {scan_out[15]}]

@@ -42,32 +42,32 @@ foreach sram {fakeram7_256x32 fakeram7_64x256 fakeram_256x64} {
 
 # Hit stream, core_clk
 # Port delays on core_clk count from the clock pin and contain the arrival at
-# the register nearest the mean at TT, 281.371 ps late for -max and 243.398 ps
-# early for -min (u_output.bias[11]$_DFF_P_/CLK).
+# the register nearest the mean at TT, 260.241 ps late for -max and 227.895 ps
+# early for -min (u_enum.jstart[0]$_DFF_P_/CLK).
 set hit_inputs [get_ports {hit_tvalid hit_tdata[*] hit_tlast}]
 
-set_input_delay -clock core_clk -max 571.371 $hit_inputs
-set_input_delay -clock core_clk -min 243.398 $hit_inputs
-set_output_delay -clock core_clk -max 8.629 [get_ports hit_tready]
-set_output_delay -clock core_clk -min -243.398 [get_ports hit_tready]
+set_input_delay -clock core_clk -max 550.241 $hit_inputs
+set_input_delay -clock core_clk -min 227.895 $hit_inputs
+set_output_delay -clock core_clk -max 29.759 [get_ports hit_tready]
+set_output_delay -clock core_clk -min -227.895 [get_ports hit_tready]
 
 # Seed stream, core_clk
 set seed_outputs [get_ports {seed_tvalid seed_tdata[*] seed_tlast}]
 
-set_output_delay -clock core_clk -max 138.629 $seed_outputs
-set_output_delay -clock core_clk -min -243.398 $seed_outputs
+set_output_delay -clock core_clk -max 159.759 $seed_outputs
+set_output_delay -clock core_clk -min -227.895 $seed_outputs
 
 # AHB-Lite slave, fabric_clk
 # Port delays on fabric_clk count from the clock pin and contain the arrival at
-# the register nearest the mean at TT, 72.416 ps late for -max and 62.791 ps
-# early for -min (u_ahb_bridge.hrdata[17]$_SDFF_PP0_/CLK).
+# the register nearest the mean at TT, 71.285 ps late for -max and 61.657 ps
+# early for -min (u_ahb_bridge.hrdata[3]$_SDFF_PP0_/CLK).
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay -clock fabric_clk -max 1722.416 $ahb_inputs
-set_input_delay -clock fabric_clk -min 62.791 $ahb_inputs
-set_output_delay -clock fabric_clk -max 1577.584 $ahb_outputs
-set_output_delay -clock fabric_clk -min -62.791 $ahb_outputs
+set_input_delay -clock fabric_clk -max 1721.285 $ahb_inputs
+set_input_delay -clock fabric_clk -min 61.657 $ahb_inputs
+set_output_delay -clock fabric_clk -max 1578.715 $ahb_outputs
+set_output_delay -clock fabric_clk -min -61.657 $ahb_outputs
 
 # Scan ports
 # Chain 15 holds the fabric_clk flip-flops and chains 0 to 14 the core_clk
@@ -82,12 +82,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay -clock core_clk -max 614.691 $core_scan_inputs
-set_input_delay -clock core_clk -min 243.398 $core_scan_inputs
-set_output_delay -clock core_clk -max 51.949 $core_scan_outputs
-set_output_delay -clock core_clk -min -243.398 $core_scan_outputs
+set_input_delay -clock core_clk -max 593.561 $core_scan_inputs
+set_input_delay -clock core_clk -min 227.895 $core_scan_inputs
+set_output_delay -clock core_clk -max 73.079 $core_scan_outputs
+set_output_delay -clock core_clk -min -227.895 $core_scan_outputs
 
-set_input_delay -clock fabric_clk -max 1405.616 [get_ports {scan_in[15]}]
-set_input_delay -clock fabric_clk -min 62.791 [get_ports {scan_in[15]}]
-set_output_delay -clock fabric_clk -max 1260.784 [get_ports {scan_out[15]}]
-set_output_delay -clock fabric_clk -min -62.791 [get_ports {scan_out[15]}]
+set_input_delay -clock fabric_clk -max 1404.485 [get_ports {scan_in[15]}]
+set_input_delay -clock fabric_clk -min 61.657 [get_ports {scan_in[15]}]
+set_output_delay -clock fabric_clk -max 1261.915 [get_ports {scan_out[15]}]
+set_output_delay -clock fabric_clk -min -61.657 [get_ports {scan_out[15]}]

@@ -48,33 +48,33 @@ for {set chain 0} {$chain < 15} {incr chain} {
 
 # Core ports, core_clk
 # Port delays on core_clk count from the clock pin and contain the arrival at
-# the register nearest the mean at FF, 225.130 ps late for -max and 195.123 ps
-# early for -min (u_features.feature_copy[2].copy_q[11]$_DFF_P_/CLK).
+# the register nearest the mean at FF, 212.403 ps late for -max and 184.051 ps
+# early for -min (u_csr.settings1[122]$_DFF_P_/CLK).
 set core_inputs [concat [get_ports {hit_tvalid hit_tdata[*] hit_tlast}] $core_scan_inputs]
 set core_outputs [concat [get_ports {hit_tready seed_tvalid seed_tdata[*] seed_tlast}] $core_scan_outputs]
 
-set_input_delay -clock core_clk -max 4225.130 $core_inputs
-set_input_delay -clock core_clk -min 195.123 $core_inputs
-set_output_delay -clock core_clk -max 3774.870 $core_outputs
-set_output_delay -clock core_clk -min -195.123 $core_outputs
+set_input_delay -clock core_clk -max 4212.403 $core_inputs
+set_input_delay -clock core_clk -min 184.051 $core_inputs
+set_output_delay -clock core_clk -max 3787.597 $core_outputs
+set_output_delay -clock core_clk -min -184.051 $core_outputs
 
 # AHB and the fabric chain, fabric_clk
 # Port delays on fabric_clk count from the clock pin and contain the arrival at
-# the register nearest the mean at FF, 57.321 ps late for -max and 49.851 ps
-# early for -min (u_ahb_bridge.hrdata[10]$_SDFF_PP0_/CLK).
+# the register nearest the mean at FF, 56.212 ps late for -max and 48.838 ps
+# early for -min (u_ahb_bridge.hrdata[20]$_SDFF_PP0_/CLK).
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready scan_in[15]}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[15]}]
 
-set_input_delay -clock fabric_clk -max 4057.321 $fabric_inputs
-set_input_delay -clock fabric_clk -min 49.851 $fabric_inputs
-set_output_delay -clock fabric_clk -max 3942.679 $fabric_outputs
-set_output_delay -clock fabric_clk -min -49.851 $fabric_outputs
+set_input_delay -clock fabric_clk -max 4056.212 $fabric_inputs
+set_input_delay -clock fabric_clk -min 48.838 $fabric_inputs
+set_output_delay -clock fabric_clk -max 3943.788 $fabric_outputs
+set_output_delay -clock fabric_clk -min -48.838 $fabric_outputs
 
 # Scan enable
 # The tester changes scan_en between shift and capture on its shift clock, and
 # it must settle at every SE pin and clock gate in both domains within one
 # shift cycle. It is timed against each clock, under the same port budget.
-set_input_delay -clock core_clk -max 4225.130 [get_ports scan_en]
-set_input_delay -clock core_clk -min 195.123 [get_ports scan_en]
-set_input_delay -clock fabric_clk -max 4057.321 [get_ports scan_en] -add_delay
-set_input_delay -clock fabric_clk -min 49.851 [get_ports scan_en] -add_delay
+set_input_delay -clock core_clk -max 4212.403 [get_ports scan_en]
+set_input_delay -clock core_clk -min 184.051 [get_ports scan_en]
+set_input_delay -clock fabric_clk -max 4056.212 [get_ports scan_en] -add_delay
+set_input_delay -clock fabric_clk -min 48.838 [get_ports scan_en] -add_delay

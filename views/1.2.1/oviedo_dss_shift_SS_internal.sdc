@@ -21,18 +21,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # As in the functional mode, the paths beyond the synchronizers run through
 # their clear arcs, which a top must time for these bounds to reach the ports.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports core_rst_n]
-# As above to the core_clk ports, less their clock arrival of 380.434 ps
-set_max_delay 9619.566 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {hit_tready seed_tvalid}]
+# As above to the core_clk ports, less their clock arrival of 351.029 ps
+set_max_delay 9648.971 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {hit_tready seed_tvalid}]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # The same bound holds fabric_rst_n in the fabric domain.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports fabric_rst_n]
-# As above to the fabric_clk ports, less their clock arrival of 98.936 ps
-set_max_delay 9901.064 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports {ahb_hresp}]
+# As above to the fabric_clk ports, less their clock arrival of 97.709 ps
+set_max_delay 9902.291 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports {ahb_hresp}]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # The raw fabric_rst_n forces ahb_hreadyout high through logic alone. The bound
 # is one shift period, from which the port's output delay is taken.
-# The output delay holds the port's clock arrival of 98.936 ps here, and the
+# The output delay holds the port's clock arrival of 97.709 ps here, and the
 # bound is shorter by as much.
-set_max_delay 9901.064 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports ahb_hreadyout]
+set_max_delay 9902.291 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports ahb_hreadyout]

@@ -48,33 +48,33 @@ for {set chain 0} {$chain < 15} {incr chain} {
 
 # Core ports, core_clk
 # Port delays on core_clk count from the clock pin and contain the arrival at
-# the register nearest the mean at SS, 380.434 ps late for -max and 330.116 ps
-# early for -min (u_hidden.neuron[7].u_neuron.weights[0]$_DFF_P_/CLK).
+# the register nearest the mean at SS, 351.029 ps late for -max and 301.234 ps
+# early for -min (u_csr.settings0[83]$_DFF_P_/CLK).
 set core_inputs [concat [get_ports {hit_tvalid hit_tdata[*] hit_tlast}] $core_scan_inputs]
 set core_outputs [concat [get_ports {hit_tready seed_tvalid seed_tdata[*] seed_tlast}] $core_scan_outputs]
 
-set_input_delay -clock core_clk -max 4380.434 $core_inputs
-set_input_delay -clock core_clk -min 330.116 $core_inputs
-set_output_delay -clock core_clk -max 3619.566 $core_outputs
-set_output_delay -clock core_clk -min -330.116 $core_outputs
+set_input_delay -clock core_clk -max 4351.029 $core_inputs
+set_input_delay -clock core_clk -min 301.234 $core_inputs
+set_output_delay -clock core_clk -max 3648.971 $core_outputs
+set_output_delay -clock core_clk -min -301.234 $core_outputs
 
 # AHB and the fabric chain, fabric_clk
 # Port delays on fabric_clk count from the clock pin and contain the arrival at
-# the register nearest the mean at SS, 98.936 ps late for -max and 85.395 ps
-# early for -min (u_ahb_bridge.hrdata[20]$_SDFF_PP0_/CLK).
+# the register nearest the mean at SS, 97.709 ps late for -max and 84.007 ps
+# early for -min (u_ahb_bridge.hrdata[9]$_SDFF_PP0_/CLK).
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready scan_in[15]}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[15]}]
 
-set_input_delay -clock fabric_clk -max 4098.936 $fabric_inputs
-set_input_delay -clock fabric_clk -min 85.395 $fabric_inputs
-set_output_delay -clock fabric_clk -max 3901.064 $fabric_outputs
-set_output_delay -clock fabric_clk -min -85.395 $fabric_outputs
+set_input_delay -clock fabric_clk -max 4097.709 $fabric_inputs
+set_input_delay -clock fabric_clk -min 84.007 $fabric_inputs
+set_output_delay -clock fabric_clk -max 3902.291 $fabric_outputs
+set_output_delay -clock fabric_clk -min -84.007 $fabric_outputs
 
 # Scan enable
 # The tester changes scan_en between shift and capture on its shift clock, and
 # it must settle at every SE pin and clock gate in both domains within one
 # shift cycle. It is timed against each clock, under the same port budget.
-set_input_delay -clock core_clk -max 4380.434 [get_ports scan_en]
-set_input_delay -clock core_clk -min 330.116 [get_ports scan_en]
-set_input_delay -clock fabric_clk -max 4098.936 [get_ports scan_en] -add_delay
-set_input_delay -clock fabric_clk -min 85.395 [get_ports scan_en] -add_delay
+set_input_delay -clock core_clk -max 4351.029 [get_ports scan_en]
+set_input_delay -clock core_clk -min 301.234 [get_ports scan_en]
+set_input_delay -clock fabric_clk -max 4097.709 [get_ports scan_en] -add_delay
+set_input_delay -clock fabric_clk -min 84.007 [get_ports scan_en] -add_delay

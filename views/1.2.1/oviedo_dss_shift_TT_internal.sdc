@@ -21,18 +21,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # As in the functional mode, the paths beyond the synchronizers run through
 # their clear arcs, which a top must time for these bounds to reach the ports.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports core_rst_n]
-# As above to the core_clk ports, less their clock arrival of 281.371 ps
-set_max_delay 9718.629 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {hit_tready seed_tvalid}]
+# As above to the core_clk ports, less their clock arrival of 260.241 ps
+set_max_delay 9739.759 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {hit_tready seed_tvalid}]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # The same bound holds fabric_rst_n in the fabric domain.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports fabric_rst_n]
-# As above to the fabric_clk ports, less their clock arrival of 72.416 ps
-set_max_delay 9927.584 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports {ahb_hresp}]
+# As above to the fabric_clk ports, less their clock arrival of 71.285 ps
+set_max_delay 9928.715 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports {ahb_hresp}]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # The raw fabric_rst_n forces ahb_hreadyout high through logic alone. The bound
 # is one shift period, from which the port's output delay is taken.
-# The output delay holds the port's clock arrival of 72.416 ps here, and the
+# The output delay holds the port's clock arrival of 71.285 ps here, and the
 # bound is shorter by as much.
-set_max_delay 9927.584 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports ahb_hreadyout]
+set_max_delay 9928.715 -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports ahb_hreadyout]

@@ -48,33 +48,33 @@ for {set chain 0} {$chain < 15} {incr chain} {
 
 # Core ports, core_clk
 # Port delays on core_clk count from the clock pin and contain the arrival at
-# the register nearest the mean at TT, 281.371 ps late for -max and 243.398 ps
-# early for -min (u_output.bias[11]$_DFF_P_/CLK).
+# the register nearest the mean at TT, 260.241 ps late for -max and 227.895 ps
+# early for -min (u_enum.jstart[0]$_DFF_P_/CLK).
 set core_inputs [concat [get_ports {hit_tvalid hit_tdata[*] hit_tlast}] $core_scan_inputs]
 set core_outputs [concat [get_ports {hit_tready seed_tvalid seed_tdata[*] seed_tlast}] $core_scan_outputs]
 
-set_input_delay -clock core_clk -max 4281.371 $core_inputs
-set_input_delay -clock core_clk -min 243.398 $core_inputs
-set_output_delay -clock core_clk -max 3718.629 $core_outputs
-set_output_delay -clock core_clk -min -243.398 $core_outputs
+set_input_delay -clock core_clk -max 4260.241 $core_inputs
+set_input_delay -clock core_clk -min 227.895 $core_inputs
+set_output_delay -clock core_clk -max 3739.759 $core_outputs
+set_output_delay -clock core_clk -min -227.895 $core_outputs
 
 # AHB and the fabric chain, fabric_clk
 # Port delays on fabric_clk count from the clock pin and contain the arrival at
-# the register nearest the mean at TT, 72.416 ps late for -max and 62.791 ps
-# early for -min (u_ahb_bridge.hrdata[17]$_SDFF_PP0_/CLK).
+# the register nearest the mean at TT, 71.285 ps late for -max and 61.657 ps
+# early for -min (u_ahb_bridge.hrdata[3]$_SDFF_PP0_/CLK).
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready scan_in[15]}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[15]}]
 
-set_input_delay -clock fabric_clk -max 4072.416 $fabric_inputs
-set_input_delay -clock fabric_clk -min 62.791 $fabric_inputs
-set_output_delay -clock fabric_clk -max 3927.584 $fabric_outputs
-set_output_delay -clock fabric_clk -min -62.791 $fabric_outputs
+set_input_delay -clock fabric_clk -max 4071.285 $fabric_inputs
+set_input_delay -clock fabric_clk -min 61.657 $fabric_inputs
+set_output_delay -clock fabric_clk -max 3928.715 $fabric_outputs
+set_output_delay -clock fabric_clk -min -61.657 $fabric_outputs
 
 # Scan enable
 # The tester changes scan_en between shift and capture on its shift clock, and
 # it must settle at every SE pin and clock gate in both domains within one
 # shift cycle. It is timed against each clock, under the same port budget.
-set_input_delay -clock core_clk -max 4281.371 [get_ports scan_en]
-set_input_delay -clock core_clk -min 243.398 [get_ports scan_en]
-set_input_delay -clock fabric_clk -max 4072.416 [get_ports scan_en] -add_delay
-set_input_delay -clock fabric_clk -min 62.791 [get_ports scan_en] -add_delay
+set_input_delay -clock core_clk -max 4260.241 [get_ports scan_en]
+set_input_delay -clock core_clk -min 227.895 [get_ports scan_en]
+set_input_delay -clock fabric_clk -max 4071.285 [get_ports scan_en] -add_delay
+set_input_delay -clock fabric_clk -min 61.657 [get_ports scan_en] -add_delay
