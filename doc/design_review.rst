@@ -474,3 +474,19 @@ and two of 1.2's checks were held to what the documents claimed for them.
        ``fabric_rst_n``'s setup arc 20 ps earlier and requires every
        planted entry on the side that its move makes; the check before the
        fix misses that entry. Both checks pass in run R9.
+   * - U7
+     - The tree builder balanced the clock gates' subtrees against the
+       register tree by its own delay estimate and over-padded: seven
+       delay buffers in front of the register tree (six on 1.1's netlist)
+       and gates with a few registers up to 401.6 ps at the tree stage,
+       which the flow's gated-branch step then matched. Release 1.2.1's
+       first layout (run R9) had a mean latency of 355.3 ps at SS, 20.5 ps
+       above 1.2's stated 334.8 ps.
+     - medium
+     - The tree stage takes the builder's delay buffers out and pads each
+       branch only up to the latest gated group, and splits leaves whose
+       driver lies more than 25 um from their registers.
+     - ``make clock-figures``, whose group table counts the builder's delay
+       buffers on each group's path; run R11: mean 326.1 ps at SS and no
+       delay buffer of the builder left. The row's limit, lower than 1.0's
+       312.5 ps, is still missed.

@@ -202,7 +202,7 @@ the registers of the blocks on the other side of the ports (the cluster
 decoder for the hit stream, the strip matcher for the seed stream, the fabric
 for the AHB port). For example, if the decoder's registers see ``core_clk``
 at 500 ps at SS, the slice's ``core_clk`` pin must see it at 500 ps minus the
-slice's mean insertion delay at SS, which gives 500 - 334.8 = 165.2 ps with
+slice's mean insertion delay at SS, which gives 500 - 326.1 = 173.9 ps with
 the figures below.
 
 .. list-table:: Clock latency from the clock pin to the register clock pins, ps
@@ -217,55 +217,54 @@ the figures below.
      - SRAM clock pins, mean
    * - ``core_clk``
      - SS
-     - 334.8
-     - 299.5
-     - 383.8
-     - 35.1
-     - 353.8
+     - 326.1
+     - 274.7
+     - 376.1
+     - 24.3
+     - 341.8
    * - ``core_clk``
      - TT
-     - 249.0
-     - 222.7
-     - 289.2
-     - 26.1
-     - 262.4
+     - 244.1
+     - 206.3
+     - 281.1
+     - 21.9
+     - 260.6
    * - ``core_clk``
      - FF
-     - 200.6
-     - 179.4
-     - 235.5
-     - -
-     - 211.2
+     - 198.2
+     - 168.5
+     - 227.8
+     - 22.3
+     - 215.1
    * - ``fabric_clk``
      - SS
-     - 94.4
-     - 90.2
-     - 99.2
-     - 4.8
+     - 90.5
+     - 83.4
+     - 94.6
+     - 7.1
      - -
    * - ``fabric_clk``
      - TT
-     - 69.0
-     - 65.5
-     - 73.0
-     - 4.0
+     - 66.4
+     - 60.9
+     - 69.8
+     - 5.5
      - -
    * - ``fabric_clk``
      - FF
-     - 54.6
-     - 51.6
-     - 58.2
-     - 3.6
+     - 52.6
+     - 48.1
+     - 55.6
+     - 4.5
      - -
 
-The figures are those of run R2's final database (release 1.1) with its
-extracted SPEF: latencies from ``make clock-figures`` and the port-register
-column from the ECO stage's clock report. The FF port-register figure was
-not reported.
+The figures are those of release 1.2.1, run R11's final database with its
+extracted SPEF: latencies from ``make clock-figures``' script and the
+port-register column from the one-corner ECO stage's clock report.
 
 Latency is the arrival midway between the early and the late path, so the
 5% derate drops out. The mean leaves out the SRAMs, as the port budgets do.
-The worst clock pin slew is 46.8 ps at TT, against a limit of 60 ps.
+The worst clock pin slew is 49.2 ps at TT, against a limit of 60 ps.
 
 Port timing
 -----------
@@ -709,13 +708,14 @@ Known limits
 
 * The SRAMs have a typical timing view only. Their delays carry a 10% derate
   instead of 5% at every corner, and timing through them, in the block and
-  in its Liberty models, is an estimate. In release 1.2.1 (run R7) the
+  in its Liberty models, is an estimate. In release 1.2.1 (run R11) the
   walker, which takes a hit-bank read into its compare within one cycle,
-  has +15.0 ps at SS, so it tolerates an SS clock-to-output of the hit banks
-  of up to 254.8 ps as timed (218 ps in the typical view, 1.17 times as
+  has +13.3 ps at SS, so it tolerates an SS clock-to-output of the hit banks
+  of up to 253.1 ps as timed (218 ps in the typical view, 1.16 times as
   much). With derates founded on the kit's spread between corners (1.58
   late, 0.67 early, specification, section Timing budget) the walker reads
-  -89.6 ps at SS and hold at FF into the window table -0.6 ps.
+  -91.4 ps at SS and hold at FF into the window table -1.9 ps
+  (``make sram-estimate``).
 * The fakeram Liberty gives every SRAM the same clock energy whatever its
   size, so no SRAM power figure is a real estimate (Analyses, section
   Power).

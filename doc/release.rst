@@ -2,9 +2,10 @@ OVIEDO-DSS releases
 ===================
 
 Four releases of the seeder slice exist. Release 1.2.1 is the current one:
-release 1.2 with two repairs, laid out anew and signed off on run R9
-(section Release 1.2.1). Release 1.2 is release 1.1 with a counter clear
-added in metal only, signed off on run R5, and its timing models were
+release 1.2 with two repairs, laid out anew with a clock tree that the flow
+balances itself, and signed off on run R11 (section Release 1.2.1).
+Release 1.2 is release 1.1 with a counter clear added in metal only,
+signed off on run R5, and its timing models were
 revised in run R6 (section Views revision of 1.1 and 1.2). Release 1.1 has
 the function, ports, clocks, modes, outline and pins of release 1.0 and
 takes back clock power and hold buffers that 1.0 spent, with spare cells
@@ -12,8 +13,8 @@ for later metal-only ECOs. A 1.28 GHz grade of release 1.2 was begun and
 not built (section Release 1.3). Release 1.0 stays buildable from its own
 commit, and releases 1.1 and 1.2 from commit 8cd9bb3.
 
-Release 1.2.1 (run R9)
-----------------------
+Release 1.2.1 (run R11)
+-----------------------
 
 Changes
 ~~~~~~~
@@ -50,9 +51,17 @@ release 1.2). The configuration is ``signoff/oviedo_dss_repair.toml`` with
 the specification's limits, and the block is laid out anew by release
 1.1's stages (``make repair-finish``), with the repair's own mode and
 hand-off SDCs in ``constraints/oviedo_dss_repair``. Its views are in
-``views/1.2.1``. Pins, outline, floorplan, grid and clock structure are
-1.1's, so a top that used 1.2 swaps the views; the netlist and the GDS are
-new.
+``views/1.2.1``. Pins, outline, floorplan and grid are 1.1's, so a top that
+used 1.2 swaps the views; the netlist, the clock tree and the GDS are new.
+
+The clock tree is balanced by the flow. The tree builder's delay buffers,
+seven of them in a chain in front of the register tree, had set the mean
+latency about 60 ps above the latest gated group; the tree stage now takes
+them out and pads each branch only up to the latest gated group
+(``runs/clocks.rst``, Release 1.2.1). The mean latency at SS is
+326.1 ps, against 355.3 ps on run R9's layout and 1.1's 334.8 ps;
+release 1.0's 312.5 ps, the limit that the plan set, is still missed by
+13.6 ps. Run R9's layout rebuilds at commit f2738ef.
 
 Two checks that were weaker than the documents claimed are restored or
 listed:
@@ -65,9 +74,10 @@ listed:
   not), and 1.2.1's models carry the arc and its numbered SDCs the bound.
   The models and SDCs of 1.1 and 1.2 still lack them.
 * The SRAMs' typical-only view. Setup at SS and hold at FF on paths through
-  a macro are estimates. The walker has +15.0 ps at SS with the 10% derate
-  and -89.6 ps with a derate founded on the kit's spread between corners
-  (specification, Timing budget; integration notes, Known limits).
+  a macro are estimates. The walker has +13.3 ps at SS with the 10%
+  derate and -91.4 ps with a derate founded on the kit's spread
+  between corners (``make sram-estimate``; specification, Timing budget;
+  integration notes, Known limits).
 
 The ECO of release 1.2 (``eco/counter_clear.eco``, ``make eco-layout``,
 ``signoff/oviedo_dss_eco.toml``) is no longer part of ``make signoff`` or
@@ -77,43 +87,64 @@ the landing check. Its scripts stay in the tree and run at commit 8cd9bb3
 Status
 ~~~~~~
 
-Run R9, one uninterrupted ``make signoff`` in a clean clone of commit
-f2738ef, ended ``SIGNOFF PASS oviedo_dss_repair: 31 passed; not
-applicable: frozen, antenna, levels``, with ``record`` holding its figures
-to the committed rows of ``runs/signoff.csv``, and all eleven own checks
-passed, among them the views check and the reset bounds. ``signoff run
---release`` on R9's build at f2738ef ended ``SIGNOFF PASS`` as well. The
-flow has a one-corner ECO stage after the ECO stage, since sign-off times
-one corner a session and the flow's three-corner sessions read a few paths
-better (run record, Release runs R7 to R9).
+Run R11, ``make signoff`` in a clone of commit f56e42c with synthesis
+and placement taken from run R10's clean-clone build, ran the tree stage
+and every later stage, the views, the sign-off command and the eleven own
+checks. The own checks all passed, among them the views check and the
+reset bounds, and the sign-off command failed only ``rebuilt``, since the
+committed views were still R9's. With R11's views committed (commit
+3110f75), ``signoff run --release`` on R11's build ended ``SIGNOFF PASS
+oviedo_dss_repair: 31 passed; not applicable: frozen, antenna, levels``,
+with ``record`` holding the figures within 2% of the committed rows of
+``runs/signoff.csv``. No clean clone of 3110f75 was built through an
+uninterrupted ``make signoff``. The flow has a one-corner ECO stage after
+the ECO stage, since sign-off times one corner a session and the flow's
+three-corner sessions read a few paths better (run record, Release runs R7
+to R11).
 
-.. list-table:: Sign-off figures, release 1.2.1 (R9) against 1.1 (R2)
+.. list-table:: Sign-off figures, release 1.2.1 (R11) against run R9's layout and 1.1 (R2)
    :header-rows: 1
 
    * - Figure
-     - 1.2.1 (R9)
+     - 1.2.1 (R11)
+     - R9's layout of 1.2.1
      - 1.1 (R2)
    * - Setup ``func`` SS / TT / FF
+     - +10.7 / +165.3 / +239.4 ps
      - +9.88 / +163.7 / +242.0 ps
      - +10.3 / +162.6 / +224.1 ps
    * - Setup ``shift`` SS
+     - +31.9 ps
      - +19.2 ps
      - +70.5 ps
    * - Hold SS / TT / FF, both modes
+     - +5.5 / +5.2 / +3.1 ps
      - +9.2 / +7.0 / +3.0 ps
      - +13.5 / +7.2 / +2.9 ps
    * - Reset bounds at SS (own check): ``hit_tready``, ``seed_tvalid``
+     - +161.3 ps, +94.9 ps
      - +168.8 ps, +101.7 ps
      - not timed
+   * - Clock latency at SS, mean (limit: lower than 1.0's 312.5 ps)
+     - 326.1 ps, missed by 13.6 ps
+     - 355.3 ps
+     - 334.8 ps
    * - Standard-cell power, total
+     - 7.72 mW, 49.61 mW
      - 7.78 mW, 49.67 mW
      - 7.71 mW, 49.6 mW
    * - IR drop
      - 2.48%
+     - 2.48%
      - 2.43% / 2.50%
    * - Synthesized, placed cells
+     - 57,787, 60,922 with taps
      - 57,787, 61,260 with taps
      - 57,395, 59,161 without taps
+   * - Hold buffers (``make hold-study``)
+     - 1,757
+     - 2,117
+     - 1,240
 
 
 Release 1.3 (not built)

@@ -137,9 +137,11 @@ clocks stay as in 1.0 and no clock gate was put on them.
 Release 1.2.1
 -------------
 
-``make clock-figures``'s script (``flow/scripts/clock_figures.tcl``, one
-session for each corner) run by hand on run R8's final database and SPEF.
-Pins of ``core_clk`` registers: 6,380 (1.1: 6,156). Times in ps.
+Release 1.2.1's tree is balanced by the flow, not by the tree builder
+(``flow/scripts/cts.tcl``, sections Builder's delay buffers and Balance).
+``make clock-figures``'s script, run by hand on run R11's final database
+and SPEF, gives these figures (6,380 clock pins of ``core_clk`` registers;
+1.1: 6,156). Times in ps.
 
 .. list-table::
    :header-rows: 1
@@ -153,44 +155,106 @@ Pins of ``core_clk`` registers: 6,380 (1.1: 6,156). Times in ps.
      - Clock network power, default activity (mW)
    * - SS
      - ``core_clk`` registers
-     - 301.1 / 355.3 / 414.9
-     - 113.8
-     - 236.4
-     - 56.0
-     - 3.77
+     - 274.7 / 326.1 / 376.1
+     - 101.3
+     - 231.9
+     - 54.9
+     - 3.73
    * - TT
      - ``core_clk`` registers
-     - 222.8 / 262.4 / 309.1
-     - 86.3
-     - 175.7
-     - 48.8
-     - 4.66
+     - 206.3 / 244.1 / 281.1
+     - 74.8
+     - 182.5
+     - 49.2
+     - 4.61
    * - FF
      - ``core_clk`` registers
-     - 178.5 / 210.1 / 250.3
-     - 71.8
-     - 142.9
-     - 47.4
-     - 6.22
+     - 168.5 / 198.2 / 227.8
+     - 59.4
+     - 154.3
+     - 47.8
+     - 6.16
    * - SS
      - SRAMs (8)
-     - 346.5 / 364.6 / 377.7
-     - 31.2
-     -
-     - 32.2
-     -
+     - 326.4 / 341.8 / 354.4
+     - 28.0
+     - -
+     - 32.8
+     - -
    * - SS
      - ``fabric_clk`` registers (108)
-     - 85.6 / 92.3 / 96.0
-     - 10.5
-     - 41.4
-     - 29.6
-     -
+     - 83.4 / 90.5 / 94.6
+     - 11.2
+     - 42.1
+     - 29.5
+     - -
 
-The tree holds 1,067 cells, thirteen deep at the most (1.1: 1,020, eleven).
-The clock-pin slew limit of 60 ps holds at TT (48.8 ps). Mean latency at SS
-is 20.5 ps above 1.1's and the spread 29.6 ps wider. Which subtrees hold
-the two extra levels, and the cause of the wider spread, were not traced.
+The tree holds 1,091 cells, eleven deep at the most (1.1: 1,020, eleven). The
+clock-pin slew limit of 60 ps holds at TT (49.2 ps). Mean latency at SS is
+29.2 ps below run R9's 355.3 ps, 8.7 ps below 1.1's 334.8 ps and 13.6 ps
+above 1.0's 312.5 ps.
+
+Balance
+~~~~~~~
+
+The builder balances each clock gate's subtree against the register tree by
+its own delay estimate, with delay buffers in the gates' tree, in front of
+gates and in a chain in front of the register tree. On this design it
+over-pads. The same script with ``CLOCK_PARASITICS=placement``, on the tree
+database of each flow before timing repair (``cts/tree.odb``), at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Builder's delay buffers (in the chain before the register tree)
+     - Latest gated group, mean
+     - Latency mean / spread
+     - Tree cells
+     - Clock network power, default activity (mW)
+   * - Release 1.1's flow and netlist (``make cts`` at commit a4ef9ea)
+     - 51 (6)
+     - 362.8
+     - 339.8 / 65.4
+     - 1,042
+     - 3.72
+   * - The same flow on 1.2.1's netlist (runs R8 and R9)
+     - 47 (7)
+     - 401.6
+     - 362.1 / 87.0
+     - 1,067
+     - 3.81
+   * - 1.2.1's balance (run R11)
+     - none
+     - 347.8
+     - 334.8 / 77.6
+     - 1,091
+     - 3.78
+
+Behind the builder's delays, gates with a few registers each stood up to
+401.6 ps, and the flow's former step then padded every gate that lay before
+the ungated registers up to their mean, so the tree followed the builder's
+chain rather than its latest gated subtree. On run R9's final database
+(equal to R8's) that gave a mean of 355.3 ps at SS, with gates behind up to
+six of the builder's delay buffers (the group table of ``make
+clock-figures``).
+
+The flow now takes the builder's delay buffers out (47 on this netlist) and
+balances by its own measure, the slow corner's latency on the placement
+estimate, up to the latest gated group. In run R11 the branch of the gates'
+tree that drove 15 leaves over 165 um keeps the four leaves of the late
+groups and puts the other 11 behind three buffers; the register tree gets a
+chain of six ``BUFx10`` (335.9 ps against the latest gated group's 345.1 ps,
+late arrivals); 48 ``BUFx2`` go before 24 leaves of the gates' tree and 124
+before the 97 gates. Leaves whose driver lies more than 25 um from their
+registers are split like leaves with slow pins (33 leaves, 73 buffers): in
+run R10, which lacked that rule, one such leaf routed to 96.5 ps of
+clock-pin slew at SS and 90.5 ps at TT, over the limit. The pads in front of
+a leaf drive a ``BUFx10`` and come out slower than the 18 ps a step assumes,
+so at the tree stage the smallest gates end up to 12 ps after the target,
+and the register tree's chain moves in steps of 20 ps. Finer steps, and
+faster subtrees below the largest gates, which now set the target, are the
+levers left towards 1.0's latency.
 
 Tree trials
 -----------
@@ -270,7 +334,6 @@ the second but not the first: 334.8 ps at SS against 312.5 ps. The three
 trees that kept 1.0's latency (``BUFx12f`` with clusters of 30, ``BUFx10``
 with ``BUFx16f`` roots, and the chosen tree with its ``BUFx16f`` trunk on
 1.0's placement) saved 0.2 to 0.8 mW of clock power, which left the
-standard cells above 8.4 mW. The latency is set by the subtrees of two to
-three levels below the clock gates, to which the builder pulls every other
-branch with delay buffers. Shallower gated subtrees, for example a clone of
-each large gate beside each leaf cluster, would be the next lever.
+standard cells above 8.4 mW. The builder's delay buffers then set the
+latency, six of them in front of the register tree, and not the subtrees
+below the clock gates alone (section Release 1.2.1, Balance).

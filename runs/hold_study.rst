@@ -193,22 +193,24 @@ final database.
 Release 1.2.1
 -------------
 
-``flow/scripts/hold_study.tcl`` on run R8's final database (the script run
-by hand with R8's ``final.odb``, as ``make repair-hold-study`` runs it):
-2,117 hold buffers in 1,691 chains, against 1,240 in 1.1 (R2).
+``flow/scripts/hold_study.tcl`` on run R11's final database (the script run
+by hand with R11's ``final.odb``, as ``make repair-hold-study`` runs it):
+1,757 hold buffers in 1,368 chains, against 1,240 in 1.1 (R2) and 2,117 on
+run R9's layout, whose tree the builder balanced.
 
-By driver and the pin fed: flip-flop Q to logic input 1,100.5, flip-flop Q
-to scan input 382.5, logic to flip-flop D 367.0, input port to logic 115.0,
-logic to logic 107.0, logic to SRAM ``wd_in`` 30.0 and ``addr_in`` 8.0, logic
-to scan input 7.0.
+By driver and the pin fed: flip-flop Q to logic input 935.5, flip-flop Q to
+scan input 347.5, logic to flip-flop D 192.0, input port to logic 147.0,
+logic to logic 92.0, logic to SRAM ``wd_in`` 30.0 and ``addr_in`` 8.0, logic
+to scan input 5.0.
 
-By unit of the pins fed: ``u_weights`` 611, ``u_hidden`` 582, ``u_extrap``
-164, ``u_features`` 134, ``u_csr`` 121, ``u_enum`` 85, ``u_ingest`` 82,
-``u_output`` 80, ``u_store`` 30, ``u_ahb_bridge`` 3, ``u_seed`` 3, and 222
-behind unnamed logic. 1,385 chains hold one buffer, 210 two, 78 three, 14
-four, 2 five and 2 six.
+By unit of the pins fed: ``u_weights`` 545, ``u_hidden`` 372, ``u_extrap``
+148, ``u_csr`` 108, ``u_features`` 102, ``u_output`` 84, ``u_ingest`` 65,
+``u_enum`` 57, ``u_store`` 30, ``u_ahb_bridge`` 6, ``u_seed`` 1, and 239
+behind unnamed logic. 1,099 chains hold one buffer, 181 two, 59 three, 26
+four and 3 five.
 
-The rise from 1.1 sits almost wholly in ``u_weights`` (+305) and
-``u_hidden`` (+405), where the throughput repair moved the weight copy and
-the event's settings into new registers. Why those paths take so many more
-buffers was not analysed; the stage counts of R7 were not taken.
+The rise from 1.1 sits mostly in ``u_weights`` and ``u_hidden``, where the
+throughput repair moved the weight copy and the event's settings into new
+registers. The flow's balance of the tree took 360 buffers off R9's count,
+most of them from those two units; why their paths still take so many more
+than in 1.1 was not analysed.

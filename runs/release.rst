@@ -437,7 +437,7 @@ empty ``HOME``.
 
 R9's final DEF, database and netlist are byte-equal to R8's, every file of
 ``views/1.2.1`` equals its rebuilt copy, and ``make repair-pictures``
-redraws ``r9_layout.png`` and ``r9_density.png`` byte-equal to R7's
+redrew the layout and density pictures byte-equal to R7's
 pictures. Verdict (``r9_signoff.txt``)::
 
     SIGNOFF PASS oviedo_dss_repair: 31 passed; not applicable: frozen, antenna, levels
@@ -459,3 +459,105 @@ build in its clone at f2738ef (09:38 to 10:05)::
 Not run on R9: ``make hold-study`` and ``make clock-figures`` through make
 (their scripts ran by hand on R8's equal database, in the hold and clock
 records).
+
+Release run R10, release 1.2.1 with the flow's clock balance
+============================================================
+
+The tree stage of commit d3875e8 takes the tree builder's delay buffers out
+and balances the tree up to its latest gated group (``runs/clocks.rst``,
+Release 1.2.1). R10 was one ``make signoff`` in a clean clone of d3875e8
+with 8 threads and an empty ``HOME``, from 12:00; stage ends: synthesis
+12:02, placement 12:11, tree 12:24, route 12:56, ECO 13:31, one-corner ECO
+13:47, finish 13:51, views 13:56, sign-off 14:20. Its placed database is
+byte-equal to R9's, since no input of the stages up to placement changed.
+
+The flow's reports on its databases (``func``, SS mean latency from the
+register clock pins, setup and hold WNS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R10
+     - R9
+   * - Tree, before routing (placement estimate)
+     - 332.7 ps; setup -20.1, hold +9.7 / +7.2 / +5.0 ps; 2,982 repair
+       buffers
+     - 363.1 ps; setup -23.2, hold +8.4 / +7.1 / +5.0 ps; 3,324
+   * - Routed
+     - 324.0 ps; setup +7.9, hold -0.3 / -2.3 / -5.8 ps
+     - 355.2 ps; setup +4.3, hold -19.3 / -9.0 / -8.1 ps
+   * - After the one-corner ECO
+     - 324.0 ps; setup +10.2, hold +4.5 / +5.0 / +3.0 ps; 3,325 repair
+       buffers
+     - 355.3 ps; setup +9.9, hold +9.2 / +5.2 / +3.0 ps
+
+Verdict (``r10_signoff.txt``)::
+
+    SIGNOFF FAIL oviedo_dss_repair (not signed off): 29 passed; failed: clocks, rebuilt; not applicable: frozen, antenna, levels
+    fail slew/func/TT: 90.497 ps (at most 60), u_hidden.neuron[2].u_neuron.products[2][4]$_DFF_P_/CLK; 7 of 6488 pins over
+
+``rebuilt`` failed as it had to, since ``views/1.2.1`` still held R9's
+views. ``clocks`` failed on one leaf: the buffer
+``clkbuf_3_6__f_u_hidden.neuron[2].u_neuron.product_clk`` stands 50 um
+from its seven product registers, where the builder put its branch point.
+The placement estimate gave its pins under 50 ps, so the tree stage did not
+split it; the routed net came out with 16.2 fF and 3.3 kohm against R9's
+7.3 fF and 1.3 kohm for the same leaf, and 96.5 ps of slew at SS. Seven
+leaves of this netlist lie more than 25 um from their driver. Every other
+check passed, ``record`` among them (setup +10.18 ps, hold +3.01 ps, power
+49.61 mW, 300,645 um of wire). The own checks were stopped once the cause
+was known, and the tree stage of f56e42c splits such leaves too.
+
+Release run R11, release 1.2.1
+==============================
+
+Commit f56e42c splits, at the tree stage, every leaf whose driver lies more
+than 25 um from the centre of its registers (33 leaves split with 73
+buffers, against 26 with 64). R11 was ``make signoff`` with 8 threads and
+an empty ``HOME`` in a clone of f56e42c whose build held, by copy, R10's
+patched sources, synthesis, floorplan and placement (placement byte-equal
+to R9's); ``make signoff`` found those stages up to date by their input
+hashes and ran from the tree stage at 14:20: tree 14:30, route 15:01, ECO
+15:37, one-corner ECO 15:53, finish 15:56, views 16:02, sign-off 16:30, own
+checks 16:53.
+
+The flow's reports (``func``, SS mean latency from the register clock pins,
+setup and hold WNS): tree stage 332.8 ps, setup -20.1, hold +9.7 / +7.2 /
++5.0 ps, worst clock-pin slew 49.6 ps, 2,963 repair buffers; routed 326.1
+ps, setup +4.2, hold -6.8 / -10.3 / -13.1 ps, worst clock-pin slew 54.9 ps
+and no pin over 60 ps; after the one-corner ECO setup +10.7, hold +5.5 /
++5.2 / +3.1 ps, 3,287 repair buffers.
+
+Verdict of the sign-off command in ``make signoff`` (``r11_signoff.txt``)::
+
+    SIGNOFF FAIL oviedo_dss_repair (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, antenna, levels
+    Own checks: 11 of 11 PASS
+
+``rebuilt`` failed because ``views/1.2.1`` at f56e42c held R9's views.
+R11's views were then copied into ``views/1.2.1`` as ``make
+repair-views-commit`` copies them (commit 3110f75; the abstract is
+unchanged, the twelve models and twelve numbered SDCs change), and
+``signoff run signoff/oviedo_dss_repair.toml --release -j 7`` on R11's
+build, from a clone of 3110f75 (16:08 to 16:29)::
+
+    SIGNOFF PASS oviedo_dss_repair: 31 passed; not applicable: frozen, antenna, levels
+
+Figures: setup ``func`` +10.72 / +165.3 / +239.4 ps and ``shift`` +31.9 ps
+at SS, hold +5.5 / +5.2 / +3.05 ps in both modes, mean ``core_clk``
+arrival at SS 326.1 ps, power 49.61 mW with the SRAMs' estimate (7.72 mW
+for the standard cells), IR drop 2.48%, 60,922 placed cells, 300,333 um of
+wire, 0 router and DRC violations; ``record`` held them within 2% of the
+committed rows. The reset bounds pass at SS and FF in both modes (+161.3
+and +94.9 ps at SS). The ``views`` check passes on all six models (largest
+difference 2.49 to 2.57 ps) and ``views-broken`` reports each planted entry on its
+side.
+
+The records of ``runs/clocks.rst``, ``runs/hold_study.rst``, ``make
+sram-estimate`` and the layout and density pictures come from the scripts
+of ``make clock-figures``, ``make hold-study``, ``make sram-estimate`` and
+``make repair-pictures``, run by hand on R11's final database, DEF and
+SPEF. Not run: an uninterrupted ``make signoff`` of a clean clone of
+3110f75, and ``make ci`` after f56e42c (the landing check of fa6abc6
+passed in 22 minutes; the later commits change the tree stage, records
+scripts, views and documents, none of which the landing check runs).

@@ -416,6 +416,38 @@ loaded before it.
      - 57,787
      - 61,260 with taps
      - 301,574 um of wire
+   * - R10
+     - d3875e8, clean clone, empty ``HOME``
+     - 8
+     - delay-driven
+     - release 1.2.1 with the flow's clock balance, ``make signoff``
+       stopped before the own checks: ``SIGNOFF FAIL`` on ``clocks`` (one
+       leaf 50 um from its registers, 90.5 ps of clock-pin slew at TT) and
+       ``rebuilt`` (R9's committed views); mean latency 324.0 ps at SS
+     - +10.18
+     - 0
+     - +3.0 at FF
+     - 0
+     - 0
+     - 57,787
+     - 60,952 with taps
+     - 300,645 um of wire
+   * - R11
+     - f56e42c, stages up to placement from R10's build by copy, empty ``HOME``; then 3110f75
+     - 8
+     - delay-driven
+     - release 1.2.1, ``make signoff`` from the tree stage: ``SIGNOFF
+       FAIL`` on ``rebuilt`` alone (R9's committed views), 11 of 11 own
+       checks; with R11's views committed (3110f75) ``--release``:
+       ``SIGNOFF PASS`` (31 passed); mean latency 326.1 ps at SS
+     - +10.72
+     - 0
+     - +3.05 at FF
+     - 0
+     - 0
+     - 57,787
+     - 60,922 with taps
+     - 300,333 um of wire
 
 Records
 -------
@@ -440,7 +472,7 @@ Records
 * ``repairs.rst``: the two repairs of release 1.2, their tests on 1.2 and on
   the repaired RTL.
 * ``repair_dry_run.rst``: run RD1, the repaired release's flow on 1.2's RTL.
-* ``release.rst``, sections Release run R7, Release run R8, Views check
-  corrected on R8's models and Release run R9: release 1.2.1.
+* ``release.rst``, sections Release run R7 to Release run R11: release
+  1.2.1, the last two with the flow's clock balance.
 * ``hold_study.rst`` and ``clocks.rst`` also hold release 1.2.1's figures,
-  on R8's final database.
+  on R11's final database.
