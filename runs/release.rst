@@ -557,7 +557,6 @@ The records of ``runs/clocks.rst``, ``runs/hold_study.rst``, ``make
 sram-estimate`` and the layout and density pictures come from the scripts
 of ``make clock-figures``, ``make hold-study``, ``make sram-estimate`` and
 ``make repair-pictures``, run by hand on R11's final database, DEF and
-SPEF. Not run: an uninterrupted ``make signoff`` of a clean clone of
-3110f75, and ``make ci`` after f56e42c (the landing check of fa6abc6
-passed in 22 minutes; the later commits change the tree stage, records
-scripts, views and documents, none of which the landing check runs).
+SPEF. ``make ci THREADS=4`` in a clean clone of 3110f75 with an empty
+``HOME`` passed (16:44 to 17:10). Not run: an uninterrupted ``make
+signoff`` of a clean clone of 3110f75.

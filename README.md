@@ -136,8 +136,8 @@ and the repaired release through placement: its four-state reset check,
 synthesis, floorplan and placement, the floorplan and scan check and the scan
 shift simulation on the placed design (each also on a damaged copy, which
 must fail), and `signoff --early` on the placed database. In a clean clone of
-commit 8d5aef5 with an empty `HOME`, `make ci THREADS=4` passed in 19
-minutes beside a layout run (run by hand, without the package
+commit 3110f75 with an empty `HOME`, `make ci THREADS=4` passed in 26
+minutes beside a sign-off run (run by hand, without the package
 installation of `.ci/run`). Single stages:
 
     make synth          # ORFS synthesis
