@@ -202,6 +202,10 @@ cache folder.
 - Release 1.2.1 holds 1,757 hold buffers against 1.1's 1,240 (2,117 on run
   R9's layout), the rise mostly in the weight store and the hidden layer;
   the cause was not analysed (`runs/hold_study.rst`).
+- Release 1.2.1's sign-off rests on run R11, whose stages up to placement
+  came by copy from run R10's clean-clone build, and on `--release` after
+  its views were committed; no clean clone of 3110f75 was built through one
+  uninterrupted `make signoff`.
 - The 1.28 GHz grade was not built (`runs/grade_closure.rst`).
 - Clock latency at SS is 326.1 ps, below 1.1's 334.8 ps but 13.6 ps above
   1.0's 312.5 ps, the row's limit. The largest gated groups now set it, and
